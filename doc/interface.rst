@@ -412,7 +412,8 @@ returns the register's value in ``data``; a write returns ``data`` as it came.
      - current generation
 
 A write to a read-only register has no effect and returns status 1. Every
-register is in the core clock domain and is cleared by a core reset.
+register is in the core clock domain. A core reset clears all of them except
+``GENERATION``, which follows the rule in Resets.
 
 Scan
 ----

@@ -1,14 +1,497 @@
 Chixoy-HMB plan
 ===============
 
+Chixoy-HMB is the CXL host memory bridge of one x16 root port. It takes line
+reads and writes from the coherent fabric, sends them to a CXL.mem device as
+M2S requests, returns read data and write completions to the fabric, and
+answers the back-invalidate snoops (BISnp) of the device. It runs on one 1.0
+GHz core clock that is shared with the fabric and the link layer, accepts one
+request per cycle and moves a 64-byte line per cycle in each direction. What
+the ports and registers do is specified in the Chixoy-HMB interface document.
+This plan describes how the bridge is built.
+
+Line addresses are hashed over eight identical slices. The slice
+(``hmb_slice``) is hardened once and placed eight times, in two columns of four
+on either side of a vertical spine. Each slice owns the ordering, link tags,
+BISnp conflict check and write merging for its share of the lines. The top
+(``hmb_top``) fills the spine and two bands along the north and south edges. It
+steers requests to slices, arbitrates slice output onto the link, routes
+responses back by tag, broadcasts snoops and gathers their results, and carries
+the register ring.
+
+Units
+-----
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - unit
+     - placed in
+     - job
+   * - ``hmb_fab_ingress``
+     - north band
+     - fabric request port register, address hash, steering by request credit
+   * - ``hmb_fab_egress``
+     - north band, relays
+     - line assembly from slice beats (at the relays) and arbitration onto
+       ``fab_rsp_``
+   * - ``hmb_link_egress``
+     - south band, relays
+     - RwD line assembly (at the relays) and arbitration onto M2S Req and M2S
+       RwD
+   * - ``hmb_link_ingress``
+     - south band
+     - generation check, routing of S2M NDR and DRS to slices by tag
+   * - ``hmb_bisnp``
+     - south band
+     - snoop broadcast, gather of slice results, BIRsp arbitration
+   * - ``hmb_spine_relay``
+     - spine, two instances
+     - one register stage for a pair of slice rows on every spine bus
+   * - ``hmb_ring_stop``
+     - spine, mid-height
+     - ring node of the top
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - job
+   * - ``hmb_slice_ingress``
+     - port registers for the ``t2s_`` channels, request queue of two, credit
+       return
+   * - ``hmb_tag_pool``
+     - free list of pending entry indices
+   * - ``hmb_pending_table``
+     - E entries (address, fabric id, kind, state, next pointer, line index,
+       held BITag)
+   * - ``hmb_conflict_check``
+     - compares each BISnp with every entry in one cycle
+   * - ``hmb_write_merge``
+     - 32 lines with byte valids in five ``hmb_sram_64x64``, with its own free
+       list of lines
+   * - ``hmb_slice_egress``
+     - arbitration onto the ``s2t_`` channels, port registers
+   * - ``hmb_ring_stop``
+     - ring node and registers of the slice
+
+The wrappers ``hmb_sram_64x64``, ``hmb_clock_gate``, ``hmb_sync`` and
+``hmb_reset_sync`` hold all macros, clock gates, synchronizers and reset
+synchronizers, at both levels.
+
+Operation
+---------
+
+Read
+~~~~
+
+We follow a read of line 0x1C5. The fabric port register in the north band
+takes the request, and the hash folds the address into slice 2 (the XOR fold is
+given in the Chixoy-HMB interface, section Ports). Slice 2 sits in row 2 of the
+west column. Steering puts the request on the shared request bus only while
+slice 2 has a request credit. Relay 1-2 takes it off the bus and drives the
+header into the slice on ``t2s_req_``.
+
+The slice allocates a pending entry from its tag pool, say entry 17, and
+compares the line with the chain tails. With nothing else pending for the line,
+the entry is a head and is issued on the next edge as a MemRd header on
+``s2t_req_``. Relay 1-2 puts the header on the M2S Req header bus, relay 3-4
+passes it on, and the link arbiter in the south band sends it. On the way out
+the top adds the slice and the generation to the entry index, which makes the
+tag ``{generation[6:0], slice[2:0], entry[5:0]}``. In generation 3 this read
+goes out with tag 0x0691.
+
+The DRS comes back with the same tag. The south band checks the generation,
+strips it with the slice number, and sends the header with entry 17 and the
+line northward on the DRS bus. Relay 1-2 splits the line into two response
+beats for slice 2. The slice retires entry 17, releases the next entry of the
+chain if there is one, and returns the data as a read response of two beats.
+Relay 1-2 assembles them into a line on the fabric response bus, and the north
+band sends it on ``fab_rsp_``.
+
+Write
+~~~~~
+
+A write reaches its slice the same way, with its data and byte enables on the
+request bus and two request beats on ``t2s_dat_``. The slice takes a line of
+the write-merge buffer from the free list of the buffer and stores the line
+index in the entry. It writes the valid row of the line whole from the byte
+enables, then writes each beat into the four data macros under those enables.
+As soon as the data are in the buffer the slice sends the write completion,
+which makes the write posted.
+
+The entry is issued when it heads its chain and the merge-pending bit of its
+line is clear. The drain reads the two data rows and then the valid row, and
+sends the header with two request beats that carry the byte valids. The line is
+freed once it has drained. The relay assembles the two beats onto the RwD bus,
+and the south band sends MemWr when all 64 valids are set and MemWrPtl
+otherwise. The NDR Cmp retires the entry and releases its successor.
+
+Merging needs no read-modify-write. Data are written under the byte enables,
+and valid bits are set by a masked write of ones, because the macros have a
+per-bit write mask.
+
+Requests to one line
+~~~~~~~~~~~~~~~~~~~~
+
+Requests to one line form a chain in arrival order. A new request is compared
+with the tail entry of every line. On a match it is allocated as blocked and
+becomes the new tail, and the old tail points to it. Only the head of a chain
+is issued, which keeps at most one request per line at the device. When the
+head retires, its successor is released. A tail that retires in the same cycle
+counts as absent, and the new request is then allocated as a head.
+
+A write merges into the chain tail of its line only if the tail is an unissued
+write that is not selected for issue or released in that cycle, and the
+merge-pending bit of the line is clear. Otherwise it is allocated as a new
+blocked tail. A merge sets that bit, which holds issue for the line until the
+beats and valid bits of the merging write are written.
+
+For example, W1 to line A waits behind read R0. W2 to line A arrives, finds W1
+as an unissued tail with the bit clear, and merges into W1's line. W3 to line A
+arrives one cycle later, while W2's beats are still being written. The bit is
+set, and W3 is allocated as a new entry behind W1. We keep W3 out because one
+bit cannot track two overlapping merges. The first merge to finish would clear
+it, and a drain could then start before W3's bytes were written.
+
+BISnp
+~~~~~
+
+The south band takes a BISnp into its port register and broadcasts it northward
+on the snoop bus. Both relays pass it to their four slices, and each slice
+compares the line with the address of each of its pending entries in one cycle.
+An entry that an S2M response in the input register of the slice retires in the
+same cycle does not count. Each slice answers with a result two cycles after
+the snoop reached its pins.
+
+.. list-table:: Snoop results
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - result
+     - condition in the slice
+     - BIRsp
+   * - miss
+     - no posted write and no entry in flight for the line
+     - at once, unless another slice holds it
+   * - held
+     - the line has a posted write or an entry in flight, and the BITag is
+       stored in the youngest such entry
+     - when that entry retires
+   * - error
+     - the line already holds a BITag
+     - at once, and counted
+
+Only the slice that owns the line can hold a snoop. Each relay combines the
+results of its four slices, and the south band combines the two relays'
+results. If no slice holds the snoop, the BIRspI (opcode 0) goes out with the
+BITag that the south band kept from the snoop. A held BITag comes back on
+``s2t_snp_release`` when its entry retires. The entry stays allocated until
+that release has been sent, because the release waits for a credit and the
+entry is the only place that keeps the BITag.
+
+For example, read R0 of line A is in flight and write W1 of line A is posted
+behind it. A BISnp of A stores its BITag in W1. R0 retires, W1 issues and gets
+its NDR, and only then is the BIRsp sent. The device therefore sees W1's data
+before it gets the BIRsp. Reads that wait in a chain do not hold a snoop,
+because the device has not seen them.
+
+Generation
+~~~~~~~~~~
+
+The top keeps a seven-bit generation count in the core domain. It advances by
+one when a core reset ends while the ring reset is not asserted, and it is
+cleared while both resets are asserted. A response whose tag carries another
+generation is dropped at the top and counted. The slices do not see the
+generation. A response that reaches a slice but fits no entry in flight is
+dropped and counted there (see the Chixoy-HMB interface, section Link partner).
+
+Spine
+-----
+
+The spine carries all buses between the bands and the slices. Each bus gets one
+register stage per pair of slice rows. Relay 1-2 sits in the channel between
+rows 1 and 2 and serves slices 0 to 3. Relay 3-4 sits in the channel between
+rows 3 and 4 and serves slices 4 to 7. A relay per row would put four register
+stages on the longest way in each direction and break both latency bounds
+(finding 13 of the Chixoy-HMB design review).
+
+The 256-bit buses of each slice end at its relay. The bands and the relays talk
+over shared buses that carry a whole line per cycle. A relay takes the lines
+for its four slices off a northward or southward bus and splits each into two
+beats. In the other direction it assembles the two beats of a slice into a line
+and inserts it onto the shared bus.
+
+.. list-table:: Shared spine buses
+   :header-rows: 1
+   :widths: 18 10 40 10 22
+
+   * - bus
+     - direction
+     - fields
+     - width
+     - runs
+   * - request
+     - south
+     - valid, slice, write, id, addr, data, be
+     - 639
+     - north band to relay 3-4
+   * - fabric response
+     - north
+     - valid, write, id, error, data
+     - 527
+     - relay 3-4 to north band
+   * - DRS
+     - north
+     - valid, slice, entry, opcode, poison, data
+     - 526
+     - south band to relay 1-2
+   * - RwD
+     - south
+     - valid, slice, entry, addr, data, be
+     - 632
+     - relay 1-2 to south band
+   * - M2S Req header
+     - south
+     - valid, slice, entry, addr
+     - 56
+     - relay 1-2 to south band
+   * - NDR
+     - north
+     - valid, slice, entry, opcode
+     - 13
+     - south band to relay 1-2
+   * - snoop
+     - north
+     - valid, bitag, addr
+     - 59
+     - south band to relay 1-2
+   * - snoop result
+     - south
+     - valid, held, error
+     - 3
+     - relay 1-2 to south band
+   * - snoop release
+     - south
+     - valid, bitag
+     - 13
+     - relay 1-2 to south band
+
+The RwD and fabric response buses start at one relay and pass the other. The
+downstream relay inserts into free slots. While it has a line waiting it asks
+the upstream relay to leave every other slot free. This keeps either pair of
+rows from starving the other. The fabric response bus carries write completions
+as well as read lines, because ``fab_rsp_`` takes one response per cycle of
+either kind.
+
+Flow control is by credit everywhere. Steering in the north band holds the
+request credits of all eight slices, and the link ingress holds their DRS
+credits. The request and DRS buses therefore do not stall. The relays hold the
+top buffers for the output of each slice and return their credits on
+``t2s_credit_``. The south band gives each relay credits for the southward
+buses, and the north band does the same for the fabric response bus.
+
+Latency
+-------
+
+Latency is counted from the edge e0 that transfers a request into the input
+port register, with no contention. A register listed in cycle k is loaded at
+edge e0 + k - 1, and the output transfer takes place at the end of the last
+cycle. The bounds themselves are given in the Chixoy-HMB interface, section
+Latency and throughput.
+
+.. list-table:: Fabric read to MemRd, to a slice in row 4
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - register loaded
+     - unit
+   * - 1
+     - north port register
+     - ``hmb_fab_ingress``
+   * - 2
+     - hash and steer
+     - ``hmb_fab_ingress``
+   * - 3
+     - relay 1-2
+     - ``hmb_spine_relay``
+   * - 4
+     - relay 3-4
+     - ``hmb_spine_relay``
+   * - 5
+     - slice input register
+     - ``hmb_slice_ingress``
+   * - 6
+     - allocation
+     - ``hmb_pending_table``
+   * - 7
+     - issue into the slice output register
+     - ``hmb_slice_egress``
+   * - 8
+     - relay 3-4
+     - ``hmb_spine_relay``
+   * - 9
+     - link arbiter
+     - ``hmb_link_egress``
+   * - 10
+     - output port register, MemRd transferred on ``m2s_req`` at e0 + 10
+     - ``hmb_link_egress``
+
+A slice in row 1 or 2 reaches its input register one cycle earlier, but its
+MemRd header then passes both relays on the way south. All slices meet the same
+bound of 10 cycles.
+
+.. list-table:: BISnp to BIRsp, from a slice in row 1
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - register loaded
+     - unit
+   * - 1
+     - south port register
+     - ``hmb_bisnp``
+   * - 2
+     - relay 3-4
+     - ``hmb_spine_relay``
+   * - 3
+     - relay 1-2
+     - ``hmb_spine_relay``
+   * - 4
+     - slice input register
+     - ``hmb_slice_ingress``
+   * - 5
+     - conflict check result
+     - ``hmb_conflict_check``
+   * - 6
+     - relay 1-2
+     - ``hmb_spine_relay``
+   * - 7
+     - relay 3-4
+     - ``hmb_spine_relay``
+   * - 8
+     - gather and decision
+     - ``hmb_bisnp``
+   * - 9
+     - output port register, BIRsp transferred on ``m2s_birsp`` at e0 + 9
+     - ``hmb_bisnp``
+
+Because the decision needs the results of all eight slices, relay 3-4 delays
+the results of its slices by two cycles to meet those of relay 1-2. The
+decision is made in cycle 8, at the limit.
+
+Neither path has a spare cycle left. The second relay stage took the cycle that
+was held in reserve, and any further stage on these paths would break a bound.
+Each relay hop must therefore close in one cycle of wire. The hops are 146 um
+from a band to the nearer relay and 272 um between the relays. An OpenSTA
+estimate at SS with the 5% late derate, using the M7 resistance and capacitance
+of the platform and one BUFx12f repeater in the middle channel, gives about 300
+ps from the launching clock to the input of the capturing register for the 272
+um hop.
+
+Pending table size
+------------------
+
+The pending entries per slice (E, ``hmb_pkg::PENDING_ENTRIES``) must cover the
+time that an entry is held at the full request rate. Requests stream over
+sequential lines, and the hash sends one request in eight to each slice.
+By Little's law a slice then holds L/8 entries, where L is the entry lifetime
+in cycles, and the full rate needs 8E of at least L.
+
+We count the lifetime from allocation until the entry can be allocated again,
+with the device answering 250 cycles after it accepts a request. The cycles
+inside the bridge come from the latency tables above.
+
+.. list-table:: Entry lifetime of a read
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - rows 1 and 2
+     - rows 3 and 4
+   * - allocation to MemRd transferred
+     - 6
+     - 5
+   * - device
+     - 250
+     - 250
+   * - DRS transferred to retirement in the slice
+     - 4
+     - 3
+   * - retirement to the next allocation of the entry
+     - 1
+     - 1
+   * - lifetime
+     - 261
+     - 259
+
+A write is held about six cycles longer (267 in rows 1 and 2). Its beats must
+be written before it can issue, the drain takes three macro reads, and the
+relay must collect both beats before the line can leave.
+
+.. list-table:: Rate against E, for the longest lifetimes
+   :header-rows: 1
+
+   * - E
+     - 8E
+     - reads, bytes per cycle
+     - writes, bytes per cycle
+   * - 32
+     - 256
+     - 62.8
+     - 61.4
+   * - 33
+     - 264
+     - 64
+     - 63.3
+   * - 34
+     - 272
+     - 64
+     - 64
+   * - 36
+     - 288
+     - 64
+     - 64
+
+E = 34 is the smallest value that holds the full rate for writes, and it has
+only 2% to spare. We plan E = 36, which leaves 8% over the write lifetime
+(about 20 cycles). That covers slots lost to insertion on the shared buses,
+write beats and DRS beats competing for one slice data bus, and entries kept
+for a held snoop until their release is sent. The index stays six bits wide for
+any E up to 40, and an entry costs about 330 cells (89 register bits and its
+address comparator). Going from 34 to 36 entries costs about 660 cells.
+
+The workload run of the testbench will confirm this choice, together with the
+cell count at the first synthesis. The measured lifetime and rate are not
+available yet and will be entered here from that run.
+
+.. list-table:: Measured sizing figures
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - measured
+   * - read lifetime, cycles
+     - 261
+     - to be filled from the workload run
+   * - ``FIGURE read_bytes_per_cycle``
+     - 64
+     - to be filled from the workload run
+   * - ``FIGURE write_bytes_per_cycle``
+     - 64
+     - to be filled from the workload run
+
 Slice boundary
 --------------
 
 Every slice port is registered inside the slice, and flow control across the
 boundary uses credits, so no combinational path crosses the slice edge. A
-credit is a one-cycle pulse that returns one slot. Each class of traffic has its
-own credits, and the reset value of every credit counter is the slot count in
-``hmb_pkg``.
+credit is a one-cycle pulse that returns one slot. Each class of traffic has
+its own credits, and the reset value of every credit counter is the slot count
+in ``hmb_pkg``.
 
 .. list-table:: Top to slice
    :header-rows: 1
@@ -29,9 +512,10 @@ own credits, and the reset value of every credit counter is the slot count in
        response beats.
    * - ``t2s_rsp_``
      - One S2M response header per cycle, routed by tag, with the entry index
-       from ``tag[5:0]``. A DRS is sent only with a response credit
-       (``T2S_RSP_LINES`` per slice, returned on ``s2t_credit_rsp`` when a
-       response line has left the slice). An NDR needs no credit.
+       from ``tag[5:0]``. A DRS is sent only with a response credit. The top
+       starts with ``T2S_RSP_LINES`` of them per slice, and the slice returns
+       one on ``s2t_credit_rsp`` when a response line has left the slice. An
+       NDR needs no credit.
    * - ``t2s_snp_``
      - A BISnp, broadcast to all slices in the same cycle. The slice always
        accepts it and answers on ``s2t_snp_valid`` exactly two cycles after
@@ -47,31 +531,909 @@ own credits, and the reset value of every credit counter is the slot count in
    * - channel
      - rule
    * - ``s2t_req_``
-     - An M2S header: MemRd (``s2t_req_write`` low) or a drained write line
-       (high), sent only with one of ``S2T_REQ_CREDITS`` credits, which the
-       top returns on ``t2s_credit_req``. A write header is followed by two
-       request beats on ``s2t_dat_`` with the line's byte valids in
-       ``s2t_dat_be``; the top sends MemWr when all 64 are set and MemWrPtl
-       otherwise.
+     - An M2S header, either a MemRd (``s2t_req_write`` low) or a drained
+       write line (high). It is sent only with one of ``S2T_REQ_CREDITS``
+       credits, which the top returns on ``t2s_credit_req``. A write header is
+       followed by two request beats on ``s2t_dat_`` with the line's byte
+       valids in ``s2t_dat_be``. The top sends MemWr when all 64 are set and
+       MemWrPtl otherwise.
    * - ``s2t_dat_``
-     - One beat per cycle, same class and order rules as ``t2s_dat_``.
+     - One beat per cycle, with the class and order rules of ``t2s_dat_``.
        Response beats carry read data.
    * - ``s2t_rsp_``
      - A fabric response header, sent only with one of ``S2T_RSP_CREDITS``
-       credits (returned on ``t2s_credit_rsp``). A read response is followed by
-       two response beats; a write completion has none.
+       credits (returned on ``t2s_credit_rsp``). A read response is followed
+       by two response beats, and a write completion has none.
    * - ``s2t_snp_``
      - ``s2t_snp_valid`` with ``s2t_snp_result`` (miss, held or error)
        answers each snoop. ``s2t_snp_release`` with ``s2t_snp_bitag`` is a
-       deferred BIRsp that is now due, sent only with one of
+       held BIRsp that is now due. It is sent only with one of
        ``S2T_SNP_CREDITS`` credits (returned on ``t2s_credit_snp``). Both may
        be high in one cycle.
 
 The link tag leaves the slice as a six-bit entry index. The top adds the slice
-number and the generation on the way out and removes them on the way in, so
-all eight slices are identical. The ring uses hop counts rather than node
-numbers for the same reason.
+number and the generation on the way out and removes them on the way in, so all
+eight slices are identical. The ring uses hop counts rather than node numbers
+for the same reason.
 
 A read is allocated on the edge after the one that takes its header into the
-slice's input register, and its MemRd header is loaded into the slice's output
+slice's input register. Its MemRd header is loaded into the slice's output
 register on the edge after that, when nothing else competes.
+
+Port budgets
+~~~~~~~~~~~~
+
+One set of budgets holds in all eight positions. It is derived from the relay
+registers at the far end of the longest run. That run goes from relay 1-2 to
+the north end of the edge of a row 1 slice, 131 um along the spine and up to 31
+um across it. We budget 200 um to allow for the extent of the relay along the
+spine. Budgets count from the mean clock arrival at the registers of the slice,
+as the sign-off check does.
+
+.. list-table:: Core port budget, at SS with the 5% late derate
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - term
+     - input, ps
+     - output, ps
+   * - relay clock to output (DFFHQNx2)
+     - 98
+     -
+   * - 200 um of M7 with one BUFx12f repeater
+     - 105
+     - 62
+   * - relay setup
+     -
+     - 28
+   * - clock offset between relay and slice registers
+     - 50
+     - 50
+   * - share of the top
+     - 253
+     - 140
+   * - budget
+     - 300
+     - 300
+   * - left inside the slice after 30 ps of uncertainty
+     - 670
+     - 670
+   * - used inside the slice (input buffer and setup, or clock to output
+       through an output buffer)
+     - 61
+     - 133
+
+The clock offset covers the 15 ps spread at the slice clock pins and the 28 ps
+by which a slice view can differ from flat timing. Wire and cell figures are
+OpenSTA estimates on a hand-built RC ladder with the M7 values of the platform.
+
+For hold at FF, the clock to output of a relay is 39 ps with the early derate.
+The non-common parts of the two clock paths are about 120 ps each at FF, and 5%
+OCV on both costs about 12 ps. With the spread that gives a 30 ps allowance. An
+input may therefore change 10 ps after the mean clock arrival. An output must
+hold for the 9 ps hold time of the relay plus the same allowance, which is an
+output delay of -40 ps.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - ports
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+   * - ``t2s_*``, ``s2t_*``, ``core_rst_n``
+     - ``core_clk``
+     - 10 ps, 300 ps
+     - -40 ps, 300 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 0, 3.0 ns
+     - 0, 3.0 ns
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - last flop's clock
+     - 5.0 ns, 6.0 ns
+     - -4.5 ns, 3.5 ns
+
+Ring hops between slices are direct wires in the top, with no register. The 3.0
+ns ring budgets leave each slice 1.97 ns from clock to output. With about 0.3
+ns of wire a hop arrives by 2.3 ns, against 3.0 ns at the next slice. The hop
+from slice 7 to the ``ring_out`` pins arrives by 2.3 ns against 2.47 ns in the
+top. Each scan segment ends in a lockup latch, and ``scan_out`` changes only
+after the falling edge. The shift budgets give the next segment half a period
+of hold margin. ``scan_en`` is held by case analysis in both modes and has no
+budget.
+
+Register ring
+-------------
+
+The ring is a chain of valid/ready hops. A word enters at ``ring_in``, passes
+the stop of the top (node 0) and the stops of slices 0 to 7 (nodes 1 to 8), and
+leaves at ``ring_out``. A stop serves a request whose node field is zero and
+otherwise takes one from it, and all eight slices carry the same logic. The
+word format and the registers are given in the Chixoy-HMB interface, section
+Register ring.
+
+One ``hmb_ring_stop`` serves both levels. Its ring side runs on ``ring_clk``
+and passes words on with ready registered, which leaves no combinational path
+through a stop. Its core side is a one-cycle ``reg_valid`` pulse in the core
+domain with ``reg_write``, ``reg_addr`` and ``reg_wdata``. The register block
+of the level answers in the same cycle, combinationally, with ``reg_rdata`` and
+``reg_known`` (low for an address that has no register). The request and the
+answer cross between the domains through ``hmb_sync``. While the core is in
+reset, the stop answers a request for its node at once with status ``in reset``
+and does not cross.
+
+The stop of the top sits in the spine at mid-height, next to the west pins. The
+hops between slices run on M3 and M5 in the spine with repeaters. At 200 MHz
+none of them needs a register.
+
+Floorplan
+---------
+
+The die is 270 x 594 um, about twice as tall as wide. The slices fill two
+columns at the west and east edges, and the top fills the spine between them,
+the bands at the north and south edges, and the three channels between slice
+rows.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - region
+     - size (um)
+     - contents
+   * - north band
+     - 270 x 30
+     - fabric port registers, hash and steer, fabric response arbiter
+   * - south band
+     - 270 x 30
+     - link port registers, link arbiters, generation check, BISnp gather
+   * - spine
+     - 62 x 534
+     - relays, beat split and line assembly, ring stop, reset
+       synchronizers, clock H-tree branches
+   * - slice, eight of them
+     - 104 x 126
+     - two columns of four, rows of 126 um
+   * - channels between slice rows
+     - 10 um high, three of them
+     - relays 1-2 and 3-4, middle trunk, repeater stations
+
+The width is 104 + 62 + 104 = 270 um, and the height is 30 + 4 x 126 + 3 x 10 +
+30 = 594 um. Slice s sits in row s/2 + 1 (row 1 at the north) and column s%2 (0
+west, 1 east). The east column is mirrored about the vertical axis (MY), and
+the pins of each slice face the spine.
+
+.. list-table:: Slice positions
+   :header-rows: 1
+
+   * - slice
+     - row
+     - column
+     - lower-left corner (um)
+     - orientation
+   * - 0
+     - 1
+     - west
+     - (0, 438)
+     - R0
+   * - 1
+     - 1
+     - east
+     - (166, 438)
+     - MY
+   * - 2
+     - 2
+     - west
+     - (0, 302)
+     - R0
+   * - 3
+     - 2
+     - east
+     - (166, 302)
+     - MY
+   * - 4
+     - 3
+     - west
+     - (0, 166)
+     - R0
+   * - 5
+     - 3
+     - east
+     - (166, 166)
+     - MY
+   * - 6
+     - 4
+     - west
+     - (0, 30)
+     - R0
+   * - 7
+     - 4
+     - east
+     - (166, 30)
+     - MY
+
+The channels are 10 um high, within the specification's limit of 12 um.
+Relay 1-2 is centred on the channel at y = 433 and relay 3-4 on the channel at
+y = 161. Both spread into the spine above and below their channel. The middle
+channel at y = 297 carries the clock trunk and the wires from the west pins.
+
+Inside the slice
+~~~~~~~~~~~~~~~~
+
+In the slice frame (the west column), the spine-facing edge is the east edge at
+x = 104. The five 8.36 x 28.0 um macros sit in a row along the north edge of
+the core, from the outer (west) edge toward the spine. The macro has its pins
+on M4 along one long side, and the macros are placed MY to turn that side
+toward the spine. The gaps between them are pin channels of at least 7 um. We
+round the macro pitch up to three M5 strap pitches (16.2 um), so that the
+straps cross every macro alike, which makes each channel 7.84 um wide.
+
+.. list-table:: Macro row, slice frame
+   :header-rows: 1
+
+   * - macro
+     - x range (um)
+     - y range (um)
+   * - 1
+     - 0.49 to 8.85
+     - 97.54 to 125.54
+   * - 2
+     - 16.69 to 25.05
+     - 97.54 to 125.54
+   * - 3
+     - 32.89 to 41.25
+     - 97.54 to 125.54
+   * - 4
+     - 49.09 to 57.45
+     - 97.54 to 125.54
+   * - 5
+     - 65.29 to 73.65
+     - 97.54 to 125.54
+
+The core is inset 0.49 um from the outline for the power ring, and the macro
+tops are flush with the top row of the core. The row ends at x = 73.65, which
+leaves about 30 um of logic between the last macro and the spine-facing edge,
+more than the 20 um needed. The whole spine-facing edge is then free for pins.
+A macro has 206 signal pins along its 28 um side. Because the macros block M1
+to M4, these pins leave through the channel on M3 and M5, which offer
+217 + 163 = 380 vertical tracks.
+
+Utilization and the outline at freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed slice must be at 54% utilization, counting standard cells and macros
+over the slice core. An outline sized from the synthesized netlist would come
+out near 65% once built, because scan adds about 12% of cell area and the clock
+tree and hold repair another 8 to 24% on this kit (finding 10 of the Chixoy-HMB
+design review). The first outline was therefore sized as follows.
+
+.. list-table:: First slice outline
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - area (um²)
+   * - 25,000 cells at 0.18 um² (7,300 flops at 0.29 um², the rest at
+       0.135 um²)
+     - 4,550
+   * - after scan (x 1.12) and tree and repair (x 1.16)
+     - 5,910
+   * - five macros at 8.36 x 28.0 um
+     - 1,170
+   * - total placed area
+     - 7,080
+   * - outline at 54% (104 x 126 um)
+     - 13,104
+
+At RTL freeze the outline is fixed again from a trial slice that is placed,
+scan-stitched, clock-tree built and hold-repaired. The new area is the cell
+area of the trial plus the macro area, divided by 0.54. The width must still
+take the macro row and 20 um of logic (at least 94 um), the spine-facing edge
+must take the pin segments below (at least 110 um), and the channels stay at 12
+um or less.
+
+Slice pins
+~~~~~~~~~~
+
+The slice has 920 signal pins, all on the 126 um spine-facing edge, on M4. The
+M4 pitch is 0.048 um, and core-domain pins use alternate tracks (0.096 um).
+Ring, reset and scan pins are spaced four tracks apart. The data segments sit
+at the north end, next to the macros, and the clock pin sits at mid-edge, where
+the H-tree leaf arrives. No power strap runs on M4 across the edge.
+
+.. list-table:: Spine-facing edge, north to south, slice frame
+   :header-rows: 1
+   :widths: 36 16 10 8 10 10
+
+   * - interface
+     - y range (um)
+     - length (um)
+     - pins
+     - pitch (um)
+     - slots
+   * - ``t2s_dat_``
+     - 125.5 to 97.2
+     - 28.3
+     - 290
+     - 0.096
+     - 294
+   * - ``s2t_dat_``
+     - 97.2 to 68.4
+     - 28.8
+     - 290
+     - 0.096
+     - 300
+   * - ``t2s_rsp_``, ``s2t_rsp_``, ``t2s_credit_*``, ``s2t_credit_*``
+     - 68.4 to 64.0
+     - 4.4
+     - 32
+     - 0.096
+     - 45
+   * - ``core_clk``
+     - 64.0 to 62.0
+     - 2.0
+     - 1
+     - at 63.0
+     - 1
+   * - ``t2s_req_``
+     - 62.0 to 56.0
+     - 6.0
+     - 60
+     - 0.096
+     - 62
+   * - ``s2t_req_``
+     - 56.0 to 50.0
+     - 6.0
+     - 54
+     - 0.096
+     - 62
+   * - ``t2s_snp_``
+     - 50.0 to 44.0
+     - 6.0
+     - 59
+     - 0.096
+     - 62
+   * - ``s2t_snp_``
+     - 44.0 to 42.0
+     - 2.0
+     - 16
+     - 0.096
+     - 20
+   * - ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``
+     - 42.0 to 20.0
+     - 22.0
+     - 100
+     - 0.192
+     - 104
+   * - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20.0 to 16.0
+     - 4.0
+     - 18
+     - 0.192
+     - 20
+   * - reserve
+     - 16.0 to 0
+     - 16.0
+     - 0
+     -
+     -
+
+The segments use 110 um of the edge and keep 16 um in reserve. No pin comes
+within 0.5 um of either end, where the power ring turns. ``core_clk`` and
+``ring_clk`` keep 1 um clear of other pins on each side, which is counted in
+the slots. The pin counts per interface come from the slice port list.
+
+.. list-table:: Slice pins by interface
+   :header-rows: 1
+
+   * - interface
+     - in
+     - out
+   * - ``t2s_req_`` (valid, write, id, addr)
+     - 60
+     -
+   * - ``t2s_dat_`` (valid, rsp, data, be)
+     - 290
+     -
+   * - ``t2s_rsp_`` (valid, drs, opcode, entry, poison)
+     - 12
+     -
+   * - ``t2s_snp_`` (valid, bitag, addr)
+     - 59
+     -
+   * - ``t2s_credit_*``
+     - 3
+     -
+   * - ``s2t_req_`` (valid, write, entry, addr)
+     -
+     - 54
+   * - ``s2t_dat_`` (valid, rsp, data, be)
+     -
+     - 290
+   * - ``s2t_rsp_`` (valid, write, id, error)
+     -
+     - 15
+   * - ``s2t_snp_`` (valid, result, release, bitag)
+     -
+     - 16
+   * - ``s2t_credit_*``
+     -
+     - 2
+   * - ``ring_in_``, ``ring_out_``
+     - 49
+     - 49
+   * - clocks and resets
+     - 4
+     -
+   * - scan
+     - 9
+     - 8
+   * - total
+     - 486
+     - 434
+
+Top pins
+~~~~~~~~
+
+.. list-table:: Die pins
+   :header-rows: 1
+   :widths: 14 46 10 30
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - north
+     - ``fab_req_`` (637), ``fab_rsp_`` (528)
+     - 1,165
+     - M5 at 0.096 um, 112 um centred
+   * - south
+     - ``m2s_`` (730), ``s2m_`` (619)
+     - 1,349
+     - M5 at 0.096 um, 130 um centred
+   * - west
+     - clocks, resets, scan (21), ``ring_in_``, ``ring_out_`` (98)
+     - 119
+     - M6 at 0.128 um, 16 um centred on y = 297
+
+``core_clk`` sits at y = 297, the centre of the middle channel, where the
+H-tree trunk starts. The west pins lie over the west slices' edge on M6, which
+belongs to the top, and their wires run east along the middle channel.
+
+Spine tracks
+~~~~~~~~~~~~
+
+Vertical wires in the top run on M3 and M5 inside the spine and on M7 across
+the whole die, since the top owns M7 over the slices. The technology LEF gives
+pitches of 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7. At no more than
+70% use that gives the following tracks at any horizontal cut.
+
+.. list-table:: Vertical tracks at a cut
+   :header-rows: 1
+
+   * - layer
+     - width used (um)
+     - pitch (um)
+     - tracks
+     - at 70%
+   * - M3
+     - 62 (spine)
+     - 0.036
+     - 1,722
+     - 1,205
+   * - M5
+     - 62 (spine)
+     - 0.048
+     - 1,291
+     - 903
+   * - M7
+     - 270 (die)
+     - 0.064
+     - 4,218
+     - 2,952
+
+The signals that cross a cut depend on where it lies. Between a band and the
+nearer relay only two line buses run. Between the relays all four run, with the
+header, snoop and credit buses. Next to a relay, each of its two neighbouring
+rows adds the buses of its two slices, 801 core signals per slice (its 920 pins
+less ring, scan, clocks and resets), which run along the spine to the relay.
+The worst cuts are therefore at the faces of the relays, not in the middle
+channel. Each count below also includes the ring hops that cross the cut (49
+wires each), 24 scan wires, 3 reset and scan enable wires and 4 clock tracks.
+
+.. list-table:: Signals per cut
+   :header-rows: 1
+   :widths: 26 12 10 12 10 10 10
+
+   * - cut
+     - line buses
+     - headers
+     - slice buses
+     - credits
+     - ring
+     - total
+   * - north band edge
+     - 1,166
+     - 0
+     - 0
+     - 10
+     - 0
+     - 1,207
+   * - row 1 at relay 1-2
+     - 1,166
+     - 0
+     - 1,602
+     - 10
+     - 98
+     - 2,907
+   * - row 2 at relay 1-2
+     - 2,324
+     - 144
+     - 1,602
+     - 12
+     - 98
+     - 4,211
+   * - middle channel
+     - 2,324
+     - 144
+     - 0
+     - 12
+     - 49
+     - 2,560
+   * - row 3 at relay 3-4
+     - 2,324
+     - 144
+     - 1,602
+     - 12
+     - 98
+     - 4,211
+   * - row 4 at relay 3-4
+     - 1,158
+     - 144
+     - 1,602
+     - 14
+     - 98
+     - 3,047
+   * - south band edge
+     - 1,158
+     - 144
+     - 0
+     - 14
+     - 0
+     - 1,347
+
+We put the shared buses, the headers and the clock on M7, because they run
+furthest. The slice buses and the rest use M3 and M5 in the spine, shared so
+that both layers are equally full.
+
+.. list-table:: Track use per cut
+   :header-rows: 1
+
+   * - cut
+     - M7
+     - M7 use
+     - M5
+     - M3
+     - M3 and M5 use
+     - closes
+   * - north band edge
+     - 1,170
+     - 28%
+     - 16
+     - 21
+     - 1%
+     - yes
+   * - row 1 at relay 1-2
+     - 1,170
+     - 28%
+     - 744
+     - 993
+     - 58%
+     - yes
+   * - row 2 at relay 1-2
+     - 2,472
+     - 59%
+     - 745
+     - 994
+     - 58%
+     - yes
+   * - middle channel
+     - 2,472
+     - 59%
+     - 38
+     - 50
+     - 3%
+     - yes
+   * - row 3 at relay 3-4
+     - 2,472
+     - 59%
+     - 745
+     - 994
+     - 58%
+     - yes
+   * - row 4 at relay 3-4
+     - 1,306
+     - 31%
+     - 746
+     - 995
+     - 58%
+     - yes
+   * - south band edge
+     - 1,306
+     - 31%
+     - 18
+     - 23
+     - 1%
+     - yes
+
+All cuts close at 59% or less on each layer, and the spine stays at 62 um. The
+tightest cuts are the relay faces in rows 2 and 3, with 480 M7, 158 M5 and 211
+M3 tracks to spare under the 70% line. The relay logic needs part of M3 in the
+spine at these same cuts. If the top placement run shows that it needs more
+than the 30% left, slice bus wires move first to M7 over the slices' inner
+edges, which has 480 tracks free. Only beyond that would the spine be widened,
+by about 10 um for each further 240 signals (M5 at 70% and M3 at 35% give 24
+tracks per um).
+
+Clocking
+--------
+
+The top builds ``core_clk`` as a scripted H-tree on M6 and M7, from the west
+pin to one clock pin on the spine-facing edge of each slice. The die is
+symmetric about the middle channel, which gives all eight paths the same
+length.
+
+.. list-table:: H-tree segments
+   :header-rows: 1
+   :widths: 18 10 44 14
+
+   * - segment
+     - layer
+     - from, to
+     - length (um)
+   * - trunk
+     - M6
+     - west pin (0, 297) to spine centre (135, 297), along the middle channel
+     - 135
+   * - branches
+     - M7
+     - spine centre to the half points at y = 433 and y = 161, in the relay
+       channels
+     - 136
+   * - row branches
+     - M7
+     - half points to the row points at y = 501, 365, 229 and 93
+     - 68
+   * - leaves
+     - M6
+     - row points to the slice clock pins at x = 104 and x = 166
+     - 31
+   * - pin to any slice pin
+     -
+     -
+     - 370
+
+Buffers are placed by script in the middle channel, the spine and the relay
+channels, never inside a slice. Each row point also drives the spine tap for
+that row's top logic, and the row points of rows 1 and 4 feed the north and
+south bands. The spine taps are balanced to the slice latency that the timing
+views of the slice give. A boundary path then sees only the difference between
+the two local trees.
+
+.. list-table:: Clock budgets, at SS with the 5% late derate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - budget
+     - value
+   * - ``core_clk`` pin to any slice clock pin
+     - 273 ps (260 ps before derate)
+   * - slice clock pin to any flop or macro clock pin
+     - 289 ps (275 ps before derate)
+   * - margin for the error of the slice views
+     - 28 ps
+   * - insertion delay limit
+     - 590 ps
+   * - spread of arrivals at the eight slice clock pins
+     - 15 ps
+   * - skew over all flops, flat
+     - 100 ps
+
+The budgets are set in derated terms (273 + 289 + 28 = 590 ps), because a raw
+budget loses its margin to the 5% derate (finding 11 of the Chixoy-HMB design
+review). The slice views are written one corner per session from an SDC without
+``set_driving_cell``, which would otherwise add about 25 ps to each arc. Inside
+the slice, the port registers are kept within 30 ps of the mean clock arrival,
+because the port budgets count from that mean.
+
+The macro has only a typical Liberty view. It gets the 10% derate for such
+views and asks for 50 ps of hold on each input. We tap the five macro clock
+pins about 50 ps ahead of the registers that feed them. That covers the hold
+without delay cells on 206 inputs per macro, at the cost of 50 ps of setup on
+paths into the macros.
+
+``ring_clk`` has a separate tree, built by clock tree synthesis in the top and
+in each slice from the west pin. As it is asynchronous to ``core_clk``, its
+latency only has to fit the ring port budgets, which leave more than a
+nanosecond.
+
+Boundary hold is closed at FF, with 5% OCV on the non-common part of the two
+trees. That part starts at the row point, with the spine tap of the relay on
+one side and the leaf and the slice tree on the other, each about 120 ps at FF.
+The OCV costs about 12 ps, and with the 8 ps hold uncertainty and the leaf
+spread a boundary path needs about 35 ps beyond the hold time of the receiving
+register. A relay launches with 39 ps of clock to output, which spares most
+boundary paths any repair. Hold buffers go on the shortest runs, in the spine,
+and must stay under 8% of cell area. SLVT cells must stay under 25% of all
+cells.
+
+Power
+-----
+
+Static IR drop is limited to 2.5% per rail. The drops of the two levels add, so
+the limit is shared between them.
+
+.. list-table:: IR drop split, at the typical corner (0.70 V)
+   :header-rows: 1
+
+   * - level
+     - grid
+     - share
+     - drop
+   * - top
+     - M8 and M9 mesh, via stacks down to the slices' M5 straps
+     - 1.5%
+     - 10.5 mV
+   * - slice
+     - M5 straps, M4 and M5 ring, M1 and M2 rails
+     - 1.0%
+     - 7.0 mV
+   * - total
+     -
+     - 2.5%
+     - 17.5 mV
+
+Each SRAM macro is counted at 1.5 mW, which is 7.5 mW per slice and 60 mW for
+the 40 macros of the die. The power of the logic comes from the activity of the
+workload run.
+
+In the slice, rails run on M1 and M2, and straps run vertically on M5 at a
+5.4 um pitch. The M5 straps are also the supply pins of the slice. M4 and M5
+form the core ring, and M4 also carries the supply bars of the macros. We run
+no M4 straps over the rows, because they would block the via stacks from M2 to
+M5, and the spine-facing edge then stays free for pins. The top has a separate mesh on M8 and M9 over the
+whole die. Via stacks from M8 pass M7 and M6 and land on the slices' M5 straps
+and on the M5 straps of the top in the spine and bands. M6 and M7 carry no
+supply wires apart from those stacks, because they belong to top signals and
+the H-tree.
+
+Resets, modes and scan
+----------------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.0 ns
+     - 5.0 ns, asynchronous
+     - 0 by case analysis
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1 by case analysis
+
+All flops use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The top synchronizes each pin reset in the clock domain of
+that reset with ``hmb_reset_sync`` and pipelines it to the bands, the relays
+and the slices. The slices' reset ports are synchronous and are timed with the
+other ports of their domain. The generation count needs the level of the ring
+reset in the core domain and takes it through ``hmb_sync``. What a reset of one
+domain alone does at the ports is specified in the Chixoy-HMB interface,
+section Resets.
+
+Clock gates use ``hmb_clock_gate``, whose test enable is ``scan_en``. That
+holds all gates open in shift mode. Crossings between ``ring_clk`` and
+``core_clk`` exist only inside the ring stops, through ``hmb_sync``.
+
+Each level has eight scan chains, stitched by clock domain. The die joins chain
+k of the top and of each slice in series, in the order top, slice 0 and on to
+slice 7, which gives the die eight chains as well. A lockup latch sits at each
+boundary between segments on different clock trees, which is at the end of each
+segment of a level. The ring flops of each level form a separate segment at the
+end of chain 7 of that level, behind a lockup latch.
+
+.. list-table:: Scan chain lengths, estimated
+   :header-rows: 1
+
+   * - segment
+     - flops per chain
+     - measured
+   * - slice (about 7,300 flops over eight chains)
+     - about 910
+     - to be filled from the first synthesis
+   * - top (about 24,000 flops over eight chains)
+     - about 3,000
+     - to be filled from the first synthesis
+   * - die chain (top and eight slices)
+     - about 10,300
+     - to be filled from the first synthesis
+
+A die chain of that length shifts in about 103 us at 100 MHz.
+
+Cell estimates
+--------------
+
+.. list-table:: Cells per level
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - registers estimated here
+     - measured at the first synthesis
+   * - slice
+     - 25,000
+     - 7,300
+     - to be filled
+   * - top
+     - 16,000
+     - 24,000
+     - to be filled
+   * - die (eight slices and the top)
+     - 216,000
+     -
+     - to be filled
+
+The measured counts are not available yet and will be entered from the first
+synthesis. The register estimates come from the bus widths in this plan.
+
+.. list-table:: Slice registers, estimated
+   :header-rows: 1
+   :widths: 75 25
+
+   * - group
+     - registers
+   * - pending table, 36 entries of about 89 bits
+     - 3,200
+   * - request queue, two requests with a line each
+     - 1,270
+   * - response line buffer, two lines
+     - 1,030
+   * - port registers
+     - 800
+   * - free lists, merge-pending bits, drain, ring stop and registers
+     - 1,000
+   * - total
+     - 7,300
+
+.. list-table:: Top registers, estimated
+   :header-rows: 1
+   :widths: 75 25
+
+   * - group
+     - registers
+   * - north band port, steering and response registers
+     - 1,800
+   * - south band port, arbiter and gather registers
+     - 2,200
+   * - shared buses at the two relays
+     - 4,900
+   * - slice-side registers at the relays (801 per slice)
+     - 6,400
+   * - beat split and line assembly at the relays (1,088 per slice)
+     - 8,700
+   * - total
+     - 24,000
+
+The slice estimate fits the planned 25,000 cells. The registers of the top
+alone exceed its planned 16,000 cells, because besides the shared buses each
+relay holds about a line per slice in each direction. We expect the top to
+synthesize at well over 30,000 cells. Its outline is not at risk, because the
+top has about 55,000 um² of area and the width of the spine is set by its
+tracks, but the planned cell count should be corrected from the first
+synthesis.

@@ -27,9 +27,9 @@ package hmb_pkg;
   localparam int T2S_RSP_LINES = 2;
 
   // top buffers per slice, counted by the slice's credits
-  localparam int S2T_REQ_CREDITS = 2;
-  localparam int S2T_RSP_CREDITS = 2;
-  localparam int S2T_SNP_CREDITS = 2;
+  localparam int S2T_REQ_CREDITS = 1;
+  localparam int S2T_RSP_CREDITS = 1;
+  localparam int S2T_SNP_CREDITS = 1;
 
   // M2S Req opcodes
   localparam logic [3:0] OP_MEM_RD = 4'b0001;

@@ -1,0 +1,236 @@
+// S2M NDR and DRS ports, generation check and routing onto the northward buses
+//
+// NDR and DRS each have a port register and a route register on their own
+// path, so a DRS that waits for a response credit or the beat token never
+// holds up an NDR. A response with another generation is dropped and
+// reported. An NDR waits a cycle when a DRS goes to its slice, because both
+// use the slice's t2s_rsp port.
+module hmb_link_ingress
+  import hmb_pkg::*;
+(
+  input  logic                       core_clk,
+  input  logic                       rst_n,
+
+  input  logic                       s2m_ndr_valid,
+  output logic                       s2m_ndr_ready,
+  input  logic [2:0]                 s2m_ndr_opcode,
+  input  logic [LINK_TAG_BITS-1:0]   s2m_ndr_tag,
+
+  input  logic                       s2m_drs_valid,
+  output logic                       s2m_drs_ready,
+  input  logic [2:0]                 s2m_drs_opcode,
+  input  logic [LINK_TAG_BITS-1:0]   s2m_drs_tag,
+  input  logic                       s2m_drs_poison,
+  input  logic [LINE_BITS-1:0]       s2m_drs_data,
+
+  input  logic [GENERATION_BITS-1:0] generation,
+  input  logic [SLICES-1:0]          credit_return,
+
+  input  logic                       peer_request,
+  input  logic                       peer_token,
+  output logic                       owner_request,
+  output logic                       owner_token,
+
+  output logic                       ndr_valid,
+  output logic [SLICE_BITS-1:0]      ndr_slice,
+  output logic [ENTRY_BITS-1:0]      ndr_entry,
+  output logic [2:0]                 ndr_opcode,
+
+  output logic                       drs_valid,
+  output logic [SLICE_BITS-1:0]      drs_slice,
+  output logic [ENTRY_BITS-1:0]      drs_entry,
+  output logic [2:0]                 drs_opcode,
+  output logic                       drs_poison,
+  output logic                       drs_delay,
+  output logic [LINE_BITS-1:0]       drs_data,
+
+  output logic                       ndr_dropped,
+  output logic                       drs_dropped
+);
+
+  localparam int CREDIT_BITS = $clog2(T2S_RSP_LINES + 1);
+
+  // port registers
+  logic                     ndr_port_valid;
+  logic [2:0]               ndr_port_opcode;
+  logic [LINK_TAG_BITS-1:0] ndr_port_tag;
+  logic                     drs_port_valid;
+  logic [2:0]               drs_port_opcode;
+  logic [LINK_TAG_BITS-1:0] drs_port_tag;
+  logic                     drs_port_poison;
+  logic [LINE_BITS-1:0]     drs_port_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ndr_port_valid <= 1'b0;
+      drs_port_valid <= 1'b0;
+    end else begin
+      if (s2m_ndr_ready) begin
+        ndr_port_valid <= s2m_ndr_valid;
+      end
+      if (s2m_drs_ready) begin
+        drs_port_valid <= s2m_drs_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s2m_ndr_ready) begin
+      ndr_port_opcode <= s2m_ndr_opcode;
+      ndr_port_tag <= s2m_ndr_tag;
+    end
+    drs_port_opcode <= s2m_drs_ready ? s2m_drs_opcode : drs_port_opcode;
+    drs_port_tag <= s2m_drs_ready ? s2m_drs_tag : drs_port_tag;
+    drs_port_poison <= s2m_drs_ready ? s2m_drs_poison : drs_port_poison;
+    drs_port_data <= ({LINE_BITS{s2m_drs_ready}} & s2m_drs_data) | ({LINE_BITS{~s2m_drs_ready}} & drs_port_data);
+  end
+
+  // route registers
+  logic                  ndr_route_valid;
+  logic                  ndr_route_stale;
+  logic                  ndr_route_go;
+  logic                  drs_route_valid;
+  logic                  drs_route_stale;
+  logic                  drs_route_go;
+  logic                  drs_route_delay;
+
+  always_ff @(posedge core_clk) begin
+    if (s2m_ndr_ready) begin
+      ndr_slice <= ndr_port_tag[ENTRY_BITS +: SLICE_BITS];
+      ndr_entry <= ndr_port_tag[ENTRY_BITS-1:0];
+      ndr_opcode <= ndr_port_opcode;
+    end
+    if (s2m_drs_ready) begin
+      drs_slice <= drs_port_tag[ENTRY_BITS +: SLICE_BITS];
+      drs_entry <= drs_port_tag[ENTRY_BITS-1:0];
+      drs_opcode <= drs_port_opcode;
+      drs_poison <= drs_port_poison;
+    end
+    drs_data <= ({LINE_BITS{s2m_drs_ready}} & drs_port_data) | ({LINE_BITS{~s2m_drs_ready}} & drs_data);
+  end
+
+  // response credits and beat slots per slice
+  logic [SLICES-1:0][CREDIT_BITS-1:0] credit;
+  logic [SLICES-1:0][CREDIT_BITS-1:0] credit_next;
+  logic [SLICES-1:0][1:0]             wait_cycles;
+  logic [SLICES-1:0][1:0]             wait_next;
+  logic [SLICES-1:0]                  take;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      take[slice] = drs_valid & (drs_slice == SLICE_BITS'(slice));
+      credit_next[slice] = credit[slice] + CREDIT_BITS'(credit_return[slice]) - CREDIT_BITS'(take[slice]);
+      if (take[slice]) begin
+        wait_next[slice] = wait_cycles[slice] + 2'd1;
+      end else if (wait_cycles[slice] != 2'd0) begin
+        wait_next[slice] = wait_cycles[slice] - 2'd1;
+      end else begin
+        wait_next[slice] = 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        credit[slice] <= CREDIT_BITS'(T2S_RSP_LINES);
+        wait_cycles[slice] <= 2'd0;
+      end
+    end else begin
+      credit <= credit_next;
+      wait_cycles <= wait_next;
+    end
+  end
+
+  // beat token
+  logic owner_next;
+  logic drs_waiting;
+  logic launchable;
+
+  assign drs_waiting = drs_route_valid & ~drs_route_stale;
+  assign launchable = drs_waiting & (credit[drs_slice] != '0) & ~wait_cycles[drs_slice][1];
+
+  hmb_beat_owner #(
+    .INITIAL_OWNER (1'b0),
+    .HOLD_CYCLES   (256)
+  ) u_owner (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .waiting      (drs_waiting),
+    .launchable   (launchable),
+    .peer_request (peer_request),
+    .peer_token   (peer_token),
+    .owner_next   (owner_next),
+    .request      (owner_request),
+    .token        (owner_token)
+  );
+
+  // decide a cycle ahead which route registers move on the next edge
+  logic                  drs_valid_next;
+  logic                  drs_stale_next;
+  logic [SLICE_BITS-1:0] drs_slice_next;
+  logic [1:0]            slot_wait_next;
+  logic                  drs_go_next;
+  logic                  drs_sends_next;
+  logic                  ndr_valid_next;
+  logic                  ndr_stale_next;
+  logic [SLICE_BITS-1:0] ndr_slice_next;
+  logic                  ndr_go_next;
+
+  always_comb begin
+    if (s2m_drs_ready) begin
+      drs_valid_next = drs_port_valid;
+      drs_stale_next = drs_port_tag[LINK_TAG_BITS-1 -: GENERATION_BITS] != generation;
+      drs_slice_next = drs_port_tag[ENTRY_BITS +: SLICE_BITS];
+    end else begin
+      drs_valid_next = drs_route_valid;
+      drs_stale_next = drs_route_stale;
+      drs_slice_next = drs_slice;
+    end
+    slot_wait_next = wait_next[drs_slice_next];
+    drs_sends_next = drs_valid_next & ~drs_stale_next & (credit_next[drs_slice_next] != '0) & owner_next & ~slot_wait_next[1];
+    drs_go_next = (drs_valid_next & drs_stale_next) | drs_sends_next;
+
+    if (s2m_ndr_ready) begin
+      ndr_valid_next = ndr_port_valid;
+      ndr_stale_next = ndr_port_tag[LINK_TAG_BITS-1 -: GENERATION_BITS] != generation;
+      ndr_slice_next = ndr_port_tag[ENTRY_BITS +: SLICE_BITS];
+    end else begin
+      ndr_valid_next = ndr_route_valid;
+      ndr_stale_next = ndr_route_stale;
+      ndr_slice_next = ndr_slice;
+    end
+    ndr_go_next = ndr_valid_next & (ndr_stale_next | ~drs_sends_next | (drs_slice_next != ndr_slice_next));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ndr_route_valid <= 1'b0;
+      ndr_route_go <= 1'b0;
+      drs_route_valid <= 1'b0;
+      drs_route_go <= 1'b0;
+      s2m_ndr_ready <= 1'b0;
+      s2m_drs_ready <= 1'b0;
+    end else begin
+      ndr_route_valid <= ndr_valid_next;
+      ndr_route_go <= ndr_go_next;
+      drs_route_valid <= drs_valid_next;
+      drs_route_go <= drs_go_next;
+      s2m_ndr_ready <= ~ndr_valid_next | ndr_go_next;
+      s2m_drs_ready <= ~drs_valid_next | drs_go_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    ndr_route_stale <= ndr_stale_next;
+    drs_route_stale <= drs_stale_next;
+    drs_route_delay <= slot_wait_next[0];
+  end
+
+  assign ndr_valid = ndr_route_valid & ndr_route_go & ~ndr_route_stale;
+  assign drs_valid = drs_route_valid & drs_route_go & ~drs_route_stale;
+  assign drs_delay = drs_route_delay;
+  assign ndr_dropped = ndr_route_valid & ndr_route_go & ndr_route_stale;
+  assign drs_dropped = drs_route_valid & drs_route_go & drs_route_stale;
+
+endmodule
