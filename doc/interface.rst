@@ -232,15 +232,14 @@ before the read, or the device's value where there was none.
        its NDR
    * - write that arrives while a merge into that line is still being written
      - no merge; it waits as its own request behind the line
-   * - response that retires a request in the same cycle as a new request to
-     the same line arrives
+   * - response that retires a request in the same cycle as a new request
+       to the same line arrives
      - the new request is treated as the first of its line and is sent without
        waiting
    * - requests to different lines
      - order free, both at the device and on ``fab_rsp``
    * - responses of different slices at ``fab_rsp``
-     - order free; no slice is held off for more than eight responses of the
-       others
+     - order free; arbitration is round robin over the slices
 
 BISnp
 -----
@@ -254,6 +253,9 @@ has been told about the line:
   sent after the youngest such request is retired by its response.
 * Otherwise the BIRsp is sent at once.
 
+Seen at the ports, a write whose completion was transferred on ``fab_rsp``
+before the BISnp was transferred on ``s2m_bisnp`` has its NDR taken before the
+BIRsp is sent, and so has a read whose MemRd was transferred before the BISnp.
 A response that is taken in the same cycle as the snoop is checked counts as
 already retired. Reads that are still waiting in the bridge behind other
 requests do not hold the BIRsp back.
