@@ -564,11 +564,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 One set of budgets holds in all eight positions. It is derived from the relay
-registers at the far end of the longest run. That run goes from relay 1-2 to
-the north end of the edge of a row 1 slice, 131 um along the spine and up to 31
-um across it. We budget 200 um to allow for the extent of the relay along the
-spine. Budgets count from the mean clock arrival at the registers of the slice,
-as the sign-off check does.
+registers at the far end of the longest run, from a relay to the far end of a
+slice's spine-facing edge: 126 um along the edge, 5 um of the channel, 31 um
+across the spine and about 35 um for the spread of the relay's cells, so
+about 200 um (36 fF). Budgets count from the mean clock arrival at the
+registers of the slice, as the sign-off check does. The figures are OpenSTA
+delays at SS with the 5% derates, on M6 at 11.9 ohm/um and 0.176 fF/um.
 
 .. list-table:: Core port budget, at SS with the 5% late derate
    :header-rows: 1
@@ -577,42 +578,27 @@ as the sign-off check does.
    * - term
      - input, ps
      - output, ps
-   * - relay clock to output (DFFHQNx2)
-     - 98
+   * - relay clock to output (DFFHQNx1)
+     - 68
      -
-   * - 200 um of M7 with one BUFx12f repeater
-     - 105
-     - 62
+   * - relay BUFx4 into 36 fF
+     - 83
+     -
+   * - 200 um of wire
+     - 41
+     - 41
    * - relay setup
      -
+     - 32
+   * - relay tap against the slice's mean arrival (view error margin)
      - 28
-   * - clock offset between relay and slice registers
-     - 50
-     - 50
-   * - share of the top
-     - 253
-     - 140
-   * - budget
-     - 300
-     - 300
-   * - left inside the slice after 30 ps of uncertainty
-     - 670
-     - 670
-   * - used inside the slice (input buffer and setup, or clock to output
-       through an output buffer)
-     - 61
-     - 133
-
-The clock offset covers the 15 ps spread at the slice clock pins and the 28 ps
-by which a slice view can differ from flat timing. Wire and cell figures are
-OpenSTA estimates on a hand-built RC ladder with the M7 values of the platform.
-
-For hold at FF, the clock to output of a relay is 39 ps with the early derate.
-The non-common parts of the two clock paths are about 120 ps each at FF, and 5%
-OCV on both costs about 12 ps. With the spread that gives a 30 ps allowance. An
-input may therefore change 10 ps after the mean clock arrival. An output must
-hold for the 9 ps hold time of the relay plus the same allowance, which is an
-output delay of -40 ps.
+     - 28
+   * - needed
+     - 220
+     - 101
+   * - budget in the slice SDC
+     - 250
+     - 150
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -622,27 +608,22 @@ output delay of -40 ps.
      - clock
      - input delay, min and max
      - output delay, min and max
-   * - ``t2s_*``, ``s2t_*``, ``core_rst_n``
+   * - ``t2s_*``, ``s2t_*``, ``core_rst_n``, scan
      - ``core_clk``
-     - 10 ps, 300 ps
-     - -40 ps, 300 ps
+     - 0, 250 ps
+     - 10 ps, 150 ps
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ``ring_clk``
-     - 0, 3.0 ns
-     - 0, 3.0 ns
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - last flop's clock
-     - 5.0 ns, 6.0 ns
-     - -4.5 ns, 3.5 ns
+     - 0, 2.6 ns
+     - 10 ps, 2.6 ns
 
-Ring hops between slices are direct wires in the top, with no register. The 3.0
-ns ring budgets leave each slice 1.97 ns from clock to output. With about 0.3
-ns of wire a hop arrives by 2.3 ns, against 3.0 ns at the next slice. The hop
-from slice 7 to the ``ring_out`` pins arrives by 2.3 ns against 2.47 ns in the
-top. Each scan segment ends in a lockup latch, and ``scan_out`` changes only
-after the falling edge. The shift budgets give the next segment half a period
-of hold margin. ``scan_en`` is held by case analysis in both modes and has no
-budget.
+Every input drives one BUFx4 and every output sees 36 fF, the longest wire.
+The minimum delays hold the relay's clock to output at FF (about 26 ps) against
+the 28 ps tap margin, and the relay's 8 ps hold time. They have not yet been
+checked against flat timing at FF with 5% OCV on the non-common clock paths;
+that check comes with the clock trees. A ring hop between two stops is at most
+200 um of wire, so each side of a hop keeps 2.37 ns of the 5 ns cycle and the
+wire gets about 260 ps. Shift mode uses the same budgets.
 
 Register ring
 -------------
@@ -827,7 +808,10 @@ design review). The first outline was therefore sized as follows.
    * - outline at 54% (104 x 126 um)
      - 13,104
 
-At RTL freeze the outline is fixed again from a trial slice that is placed,
+The first placement of the full slice (run record "Slice placement") came to
+52.7% with the scan tie cells, and a first clock-tree trial to 59.1%, so this
+outline is about 10% small: the routed target needs a core of about
+14,100 um² (for example 104 x 138 um). At RTL freeze the outline is fixed again from a trial slice that is placed,
 scan-stitched, clock-tree built and hold-repaired. The new area is the cell
 area of the trial plus the macro area, divided by 0.54. The width must still
 take the macro row and 20 um of logic (at least 94 um), the spine-facing edge
@@ -837,93 +821,109 @@ um or less.
 Slice pins
 ~~~~~~~~~~
 
-The slice has 920 signal pins, all on the 126 um spine-facing edge, on M4. The
-M4 pitch is 0.048 um, and core-domain pins use alternate tracks (0.096 um).
-Ring, reset and scan pins are spaced four tracks apart. The data segments sit
-at the north end, next to the macros, and the clock pin sits at mid-edge, where
-the H-tree leaf arrives. No power strap runs on M4 across the edge.
+The slice has 920 signal pins, all on the 126 um spine-facing edge, on M4
+(pitch 0.048 um). The two data buses sit at the north end next to the macros
+on alternate tracks, the clock pin at mid-edge where the H-tree leaf arrives,
+and the narrower interfaces on every third track. The spare length of the edge
+is shared out at the south end of each segment, so a segment can grow without
+moving the others. The table is the one that the slice floorplan script
+places; the mirror of the east column keeps the y order, so the pin order is
+the same in all eight positions.
 
 .. list-table:: Spine-facing edge, north to south, slice frame
    :header-rows: 1
-   :widths: 36 16 10 8 10 10
+   :widths: 40 20 10 10 10
 
-   * - interface
+   * - segment
      - y range (um)
-     - length (um)
      - pins
      - pitch (um)
-     - slots
+     - capacity
    * - ``t2s_dat_``
-     - 125.5 to 97.2
-     - 28.3
+     - 125.48 to 94.38
      - 290
      - 0.096
-     - 294
+     - 319
    * - ``s2t_dat_``
-     - 97.2 to 68.4
-     - 28.8
+     - 94.33 to 63.23
      - 290
      - 0.096
-     - 300
-   * - ``t2s_rsp_``, ``s2t_rsp_``, ``t2s_credit_*``, ``s2t_credit_*``
-     - 68.4 to 64.0
-     - 4.4
-     - 32
-     - 0.096
-     - 45
-   * - ``core_clk``
-     - 64.0 to 62.0
-     - 2.0
+     - 319
+   * - ``core_clk``, five clear tracks each side
+     - 63.18 to 62.12
      - 1
-     - at 63.0
+     - 
+     - 1
+   * - ``core_rst_n``
+     - 62.08 to 61.45
+     - 1
+     - 0.144
      - 1
    * - ``t2s_req_``
-     - 62.0 to 56.0
-     - 6.0
+     - 61.40 to 51.42
      - 60
-     - 0.096
-     - 62
-   * - ``s2t_req_``
-     - 56.0 to 50.0
-     - 6.0
-     - 54
-     - 0.096
-     - 62
+     - 0.144
+     - 66
+   * - ``t2s_rsp_``
+     - 51.37 to 49.02
+     - 12
+     - 0.144
+     - 13
    * - ``t2s_snp_``
-     - 50.0 to 44.0
-     - 6.0
+     - 48.97 to 39.18
      - 59
-     - 0.096
-     - 62
-   * - ``s2t_snp_``
-     - 44.0 to 42.0
-     - 2.0
+     - 0.144
+     - 65
+   * - ``t2s_credit_*``
+     - 39.13 to 38.22
+     - 3
+     - 0.144
+     - 3
+   * - ``s2t_req_``
+     - 38.17 to 29.15
+     - 54
+     - 0.144
+     - 59
+   * - ``s2t_rsp_``
+     - 29.10 to 26.27
+     - 15
+     - 0.144
      - 16
-     - 0.096
-     - 20
-   * - ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``
-     - 42.0 to 20.0
-     - 22.0
-     - 100
-     - 0.192
-     - 104
-   * - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 20.0 to 16.0
-     - 4.0
-     - 18
-     - 0.192
-     - 20
-   * - reserve
-     - 16.0 to 0
-     - 16.0
-     - 0
-     -
-     -
-
-The segments use 110 um of the edge and keep 16 um in reserve. No pin comes
-within 0.5 um of either end, where the power ring turns. ``core_clk`` and
-``ring_clk`` keep 1 um clear of other pins on each side, which is counted in
-the slots. The pin counts per interface come from the slice port list.
+   * - ``s2t_snp_``
+     - 26.22 to 23.24
+     - 16
+     - 0.144
+     - 17
+   * - ``s2t_credit_*``
+     - 23.20 to 22.43
+     - 2
+     - 0.144
+     - 2
+   * - scan
+     - 22.38 to 19.21
+     - 17
+     - 0.144
+     - 19
+   * - ``ring_rst_n``
+     - 19.16 to 18.54
+     - 1
+     - 0.144
+     - 1
+   * - ``ring_clk``, five clear tracks each side
+     - 18.49 to 17.44
+     - 1
+     - 
+     - 1
+   * - ``ring_in_``
+     - 17.39 to 9.18
+     - 49
+     - 0.144
+     - 54
+   * - ``ring_out_``
+     - 9.13 to 0.92
+     - 49
+     - 0.144
+     - 54
 
 .. list-table:: Slice pins by interface
    :header-rows: 1

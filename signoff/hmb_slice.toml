@@ -6,6 +6,21 @@ synth = "build/hmb_slice/1_synth.v"
 odb = "build/hmb_slice/6_final.odb"
 gds = "build/hmb_slice/6_final.gds"
 
+# Slice port budgets against the spine relays, derived in the plan
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 2.6]
+output_ns = [0.01, 2.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 36
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.01, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 36
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]

@@ -1,0 +1,20 @@
+# hmb_slice implementation settings
+
+set design hmb_slice
+set macros {fakeregfile_64x64}
+set sdc_file constraints/hmb_slice_func.sdc
+
+# synthesis
+set synth_vt {R L SL}
+set synth_period 1000
+
+# floorplan and power grid
+set die_area {0 0 104 126}
+set max_layer M5
+
+# placement
+set place_density 0.62
+set place_setup_margin 0
+
+# clock tree
+set clock_hold_margin 10

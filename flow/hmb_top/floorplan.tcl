@@ -1,0 +1,149 @@
+# hmb_top floorplan: die, slices, rows, taps and relay regions
+source flow/hmb_top/setup.tcl
+set build $::env(BUILD_DIR)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $slice_lef
+source flow/hmb_top/libs.tcl
+read_verilog $build/1_synth.v
+link_design $design
+
+# The core spans the die from west to east, because the slices reach both
+# edges. One row is left free at the north and south edges, so that the
+# outer supply rails stay inside the die.
+set row_height 0.27
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Slice s sits in row s/2 + 1, counted from the north, and in column s % 2.
+# The east column is mirrored so that every slice faces the spine with its
+# pin edge. place_macro moves each slice by less than a pitch so that its
+# pins fall on the top's tracks.
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hmb_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 8} {
+  error "expected 8 instances of hmb_slice, found [llength $slices]"
+}
+set spine_left [expr {($die_width - $spine_width) / 2.0}]
+set spine_right [expr {$spine_left + $spine_width}]
+set index 0
+foreach name $slices {
+  set row [expr {$index / 2 + 1}]
+  set top [expr {$die_height - $band_height - ($row - 1) * ($slice_height + $channel_height)}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name $name -location [list [expr {$spine_left - $slice_width}] [expr {$top - $slice_height}]] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list $spine_right [expr {$top - $slice_height}]] -orientation MY
+  }
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "slice %s row %d column %d: %.3f %.3f %.3f %.3f %s" $name $row [expr {$index % 2}] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$inst getOrient]]
+  incr index
+}
+
+# Rows stay in the bands, the spine and the channels. The blockages keep
+# the top's cells off the slices also where a row edge would allow it.
+lassign $slice_halo halo_x halo_y
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list \
+    [expr {max(0, [ord::dbu_to_microns [$box xMin]] - $halo_x)}] \
+    [expr {[ord::dbu_to_microns [$box yMin]] - $halo_y}] \
+    [expr {min($die_width, [ord::dbu_to_microns [$box xMax]] + $halo_x)}] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + $halo_y}]]
+}
+tapcell -distance $tap_distance -halo_width_x $halo_x -halo_width_y $halo_y \
+  -tapcell_master TAPCELL_ASAP7_75t_[lindex $synth_vt 0] \
+  -endcap_master TAPCELL_ASAP7_75t_[lindex $synth_vt 0]
+
+# scan flops
+source flow/scan_swap.tcl
+
+# Relay regions. The relays are the instances of hmb_spine_relay in the
+# synthesized netlist, and their cells keep the instance name as a prefix.
+# Each relay is tied to the slices that it serves, counted over the nets
+# between them (clock, reset and scan enable left out). Its region spans the
+# spine and is centred on the mean height of those slices, which is the
+# channel between their two rows. Its height holds the relay's cells at
+# relay_density.
+set netlist [open $build/1_synth.v]
+set relays [lmap {line module instance} [regexp -all -inline -line {^\s*\\?(hmb_spine_relay\S*)\s+(\S+)\s*\($} [read $netlist]] {
+  set instance
+}]
+close $netlist
+if {[llength $relays] == 0} {
+  error "no instance of hmb_spine_relay in $build/1_synth.v"
+}
+set relay_cells {}
+foreach inst [$block getInsts] {
+  set prefix [lindex [split [$inst getName] /] 0]
+  if {$prefix in $relays} {
+    dict lappend relay_cells $prefix $inst
+  }
+}
+set slice_net_fanout 64
+set links {}
+foreach name $slices {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $slice_net_fanout} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set relay [lindex [split [[$other getInst] getName] /] 0]
+      if {$relay in $relays} {
+        set key [list $relay $name]
+        dict set links {*}$key [expr {[dict exists $links {*}$key] ? [dict get $links {*}$key] + 1 : 1}]
+      }
+    }
+  }
+}
+foreach relay $relays {
+  if {![dict exists $links $relay]} {
+    error "relay $relay is connected to no slice"
+  }
+  set counts [dict get $links $relay]
+  set most [tcl::mathfunc::max {*}[dict values $counts]]
+  set served [dict keys [dict filter $counts script {name count} {expr {$count * 4 > $most}}]]
+  set middle 0.0
+  foreach name $served {
+    set box [[$block findInst $name] getBBox]
+    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $served]}]
+  }
+  set middle [ord::dbu_to_microns [expr {round($middle)}]]
+  set cells [dict get $relay_cells $relay]
+  set area 0
+  foreach inst $cells {
+    set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  }
+  set height [expr {$area / $relay_density / ($spine_width - 2 * $halo_x)}]
+  set bottom [expr {$middle - $height / 2.0}]
+  set top [expr {$middle + $height / 2.0}]
+  set region [odb::dbRegion_create $block $relay]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$spine_left + $halo_x}]] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu [expr {$spine_right - $halo_x}]] [ord::microns_to_dbu $top]
+  foreach inst $cells {
+    $region addInst $inst
+  }
+  puts [format "relay %s: %d cells, %.0f um2, slices %s, region %.2f to %.2f" \
+    $relay [llength $cells] $area $served $bottom $top]
+}
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,125 @@
+# hmb_top pins: fabric on the north edge, link on the south edge, clocks,
+# resets, ring and scan on the west edge
+source flow/hmb_top/setup.tcl
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+read_db $build/2_1_floorplan.odb
+set block [ord::get_db_block]
+suppress_message PPL 70
+
+# Bits in port order, each bus from bit 0 up.
+proc port_bits {block patterns} {
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> bus bit
+    foreach pattern $patterns {
+      if {[string match $pattern $bus]} {
+        dict lappend buses $bus [list [expr {$bit eq "" ? 0 : $bit}] $name]
+        break
+      }
+    }
+  }
+  set names {}
+  foreach pattern $patterns {
+    dict for {bus bits} $buses {
+      if {[string match $pattern $bus]} {
+        foreach bit [lsort -integer -index 0 $bits] {
+          lappend names [lindex $bit 1]
+        }
+        dict unset buses $bus
+      }
+    }
+  }
+  return $names
+}
+
+proc track_pitch {layer direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$direction eq "x"} {
+    return [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+  }
+  return [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 2]]
+}
+
+proc track_offset {layer direction} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$direction eq "x"} {
+    return [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+  }
+  return [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 0]]
+}
+
+# North and south: one line of pins, centred on the die, requests west of
+# the centre and responses east of it, so that southbound traffic keeps to
+# the west half of the spine and northbound traffic to the east half.
+set edge_pitch [track_pitch $edge_pin_layer x]
+set edge_offset [track_offset $edge_pin_layer x]
+set edge_step [expr {$pin_pitch_tracks * $edge_pitch}]
+set edge_pin_size [list 0.024 0.3]
+set counts {}
+foreach {edge y patterns} [list \
+  north $die_height {fab_req_* fab_rsp_*} \
+  south 0 {m2s_req_* m2s_rwd_* m2s_birsp_* s2m_ndr_* s2m_drs_* s2m_bisnp_*}] {
+  set names [port_bits $block $patterns]
+  set span [expr {[llength $names] * $edge_step}]
+  set first [expr {round(($die_width - $span) / 2.0 / $edge_pitch) * $edge_pitch + $edge_offset}]
+  set x $first
+  foreach name $names {
+    place_pin -pin_name $name -layer $edge_pin_layer -location [list $x $y] -pin_size $edge_pin_size -force_to_die_boundary -placed_status
+    set x [expr {$x + $edge_step}]
+  }
+  lappend counts [list $edge $edge_pin_layer [llength $names] $first [expr {$x - $edge_step}] \
+    [expr {int($die_width / $edge_pitch)}] [expr {int($span / $edge_pitch)}]]
+}
+
+# West: core_clk in the middle of the channel between rows 2 and 3, where the
+# H-tree trunk starts. The ring group lies north of it and the reset and scan
+# group south, each keeping four tracks clear of the clock.
+set west_pitch [track_pitch $west_pin_layer y]
+set west_offset [track_offset $west_pin_layer y]
+set west_step [expr {$pin_pitch_tracks * $west_pitch}]
+set west_pin_size [list 0.3 0.032]
+set channel_middle [expr {$die_height - $band_height - 2 * $slice_height - 1.5 * $channel_height}]
+set clock_y [expr {round(($channel_middle - $west_offset) / $west_pitch) * $west_pitch + $west_offset}]
+place_pin -pin_name core_clk -layer $west_pin_layer -location [list 0 $clock_y] -pin_size $west_pin_size -force_to_die_boundary -placed_status
+set north_names [port_bits $block {ring_clk ring_rst_n ring_in_* ring_out_*}]
+set south_names [port_bits $block {core_rst_n scan_en scan_in scan_out}]
+set y [expr {$clock_y + 4 * $west_pitch}]
+foreach name $north_names {
+  place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $y] -pin_size $west_pin_size -force_to_die_boundary -placed_status
+  set top $y
+  set y [expr {$y + $west_step}]
+}
+set y [expr {$clock_y - 4 * $west_pitch}]
+foreach name $south_names {
+  place_pin -pin_name $name -layer $west_pin_layer -location [list 0 $y] -pin_size $west_pin_size -force_to_die_boundary -placed_status
+  set bottom $y
+  set y [expr {$y - $west_step}]
+}
+lappend counts [list west $west_pin_layer [expr {[llength $north_names] + [llength $south_names] + 1}] $bottom $top \
+  [expr {int($die_height / $west_pitch)}] [expr {int(($top - $bottom) / $west_pitch)}]]
+
+# Every port must have a place, and every edge its tracks.
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "ports without a pin: [lrange $unplaced 0 9]"
+}
+set report [open $build/reports/pins.txt w]
+puts $report [format "%-6s %-5s %6s %10s %10s %12s %12s" edge layer pins from_um to_um edge_tracks span_tracks]
+foreach line $counts {
+  lassign $line edge layer pins from to edge_tracks span_tracks
+  puts $report [format "%-6s %-5s %6d %10.3f %10.3f %12d %12d" $edge $layer $pins $from $to $edge_tracks $span_tracks]
+  if {$pins * $pin_pitch_tracks > $edge_tracks} {
+    error "$edge edge: $pins pins do not fit on $edge_tracks tracks"
+  }
+}
+close $report
+puts [exec cat $build/reports/pins.txt]
+
+write_db $build/2_2_pins.odb
