@@ -1129,6 +1129,67 @@ module hmb_tb;
       @(posedge core_clk);
     end
     drain(1500);
+
+    snoops_over_address_bits();
+  endtask
+
+  // Three lines in each slice set every address bit both ways between them:
+  // a random pattern, its complement, and the pattern with bits 4 and 5
+  // flipped, which flips bits 1 and 2 of the hashed line. Each line is
+  // written, then read with its DRS held. A BISnp of a line that differs
+  // from a held one in a single bit must be answered at once, and a BISnp
+  // of a held line must wait for its DRS.
+  task automatic snoops_over_address_bits();
+    logic [45:0] pattern;
+    logic [45:0] lines[$];
+    int reads[$];
+    int limit;
+    for (int slice = 0; slice < 8; slice++) begin
+      pattern = 46'(rng.next());
+      lines.push_back(line_in_slice(pattern, slice));
+      lines.push_back(line_in_slice(~pattern, slice));
+      lines.push_back(line_in_slice(pattern ^ 46'h30, slice));
+    end
+    foreach (lines[index]) begin
+      void'(write_line(lines[index], random_be(), 0));
+    end
+    drain(1000);
+
+    foreach (lines[index]) begin
+      u_device.line_hold[lines[index]] = 1;
+      reads.push_back(read_line(lines[index], 0));
+    end
+    foreach (reads[index]) begin
+      wait_sent(reads[index], "held read of a full-width address");
+    end
+
+    // one-bit neighbours of the first line of each slice
+    for (int index = 0; index < lines.size(); index += 3) begin
+      for (int bit_index = 0; bit_index < 46; bit_index++) begin
+        void'(u_device.push_snoop(lines[index] ^ (46'd1 << bit_index), 4'(bit_index % 3), 0, 0));
+      end
+    end
+    limit = cycle_now + 2000;
+    while ((u_device.snoop_queue.size() > 0 || u_device.snoop_current != null ||
+            model.snoops.size() > 0) && cycle_now < limit) begin
+      @(posedge core_clk);
+    end
+
+    // The BIRsps of the held lines leave together, so their delay is not bounded.
+    model.snoop_immediate_slack = 0;
+    model.snoop_release_slack = 0;
+    foreach (lines[index]) begin
+      void'(u_device.push_snoop(lines[index], 4'(index % 3), 0, 0));
+    end
+    wait_cycles(60);
+    if (model.snoops.size() != lines.size()) begin
+      bench_error($sformatf("%0d BISnps open, expected one for each of the %0d lines with a read held",
+                            model.snoops.size(), lines.size()));
+    end
+    foreach (lines[index]) begin
+      u_device.line_hold.delete(lines[index]);
+    end
+    drain(1000);
   endtask
 
   // ======================================================================
@@ -1153,6 +1214,8 @@ module hmb_tb;
     join
     drain(4000);
     drs_stall();
+    completion_stall();
+    birsp_stall();
   endtask
 
   // Writes at the device get their NDRs, and BISnps their BIRsps, while
@@ -1218,6 +1281,34 @@ module hmb_tb;
     drain(2000);
   endtask
 
+  // Writes to every slice and a read while fab_rsp is stalled, so that each
+  // slice holds a write completion that cannot leave while more writes arrive
+  task automatic completion_stall();
+    u_fabric.ready_percent = 0;
+    for (int index = 0; index < 40; index++) begin
+      void'(write_line(fresh_line(index % 8), random_be(), 0));
+    end
+    void'(read_line(fresh_line(0), 0));
+    wait_cycles(200);
+    u_fabric.ready_percent = 100;
+    drain(2000);
+  endtask
+
+  // BIRsps pile up behind a stalled m2s_birsp, then leave under random
+  // ready. The latency bounds assume a ready partner, so they are off here.
+  task automatic birsp_stall();
+    model.snoop_immediate_slack = 0;
+    model.snoop_release_slack = 0;
+    u_device.birsp_ready_percent = 0;
+    for (int index = 0; index < 20; index++) begin
+      void'(u_device.push_snoop(fresh_line(index % 8), 4'(index % 3), 0, 0));
+    end
+    wait_cycles(80);
+    u_device.birsp_ready_percent = 30;
+    drain(1000);
+    u_device.birsp_ready_percent = 100;
+  endtask
+
   // ======================================================================
   // full pending table
 
@@ -1268,6 +1359,59 @@ module hmb_tb;
                             u_device.most_writes_in_slice[5]));
     end
     $display("most writes of one slice at the device: %0d", u_device.most_writes_in_slice[5]);
+
+    merge_line_held();
+    reads_pile_up();
+  endtask
+
+  // A write in every slice keeps its merge-buffer line behind a held read,
+  // while more writes than the buffer has lines pass through the slice.
+  task automatic merge_line_held();
+    logic [45:0] addr;
+    logic [45:0] held[$];
+    int writes[$];
+    for (int slice = 0; slice < 8; slice++) begin
+      addr = fresh_line(slice);
+      held.push_back(addr);
+      u_device.line_hold[addr] = 1;
+      void'(read_line(addr, 0));
+      writes.push_back(write_line(addr, random_be(), 0));
+    end
+    for (int index = 0; index < 8 * (MERGE_LINES + 8); index++) begin
+      addr = fresh_line(index % 8);
+      u_device.line_latency[addr] = 10;
+      void'(write_line(addr, random_be(), 0));
+    end
+    while (u_fabric.waiting() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+    foreach (writes[index]) begin
+      if (!request_completed(writes[index])) begin
+        bench_error("a write behind a held read was not completed on the fabric");
+      end
+    end
+    foreach (held[index]) begin
+      u_device.line_hold.delete(held[index]);
+      void'(read_line(held[index], 0));
+    end
+    drain(2000);
+  endtask
+
+  // Every slice fills with reads while M2S Req is stalled, and they leave
+  // under random ready.
+  task automatic reads_pile_up();
+    u_device.req_ready_percent = 0;
+    for (int index = 0; index < 8 * PENDING_ENTRIES; index++) begin
+      void'(read_line(fresh_line(index % 8), 0));
+    end
+    while (u_fabric.waiting() > 0 && u_fabric.stall_cycles < 100) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(20);
+    u_device.req_ready_percent = 25;
+    drain(5000);
+    u_device.req_ready_percent = 100;
   endtask
 
   // ======================================================================
@@ -1571,6 +1715,38 @@ module hmb_tb;
     drain(2000);
     ring_read_all(1);
     ring_wait("the drop counters");
+
+    saturate_counters(generation);
+  endtask
+
+  // Drives the 16-bit counters of the top and of two slices past 65,535:
+  // NDRs for entries beyond the table to slice 6, DRS of another generation
+  // to the top, and second BISnps to a line of slice 1 that holds one. The
+  // three streams run side by side.
+  task automatic saturate_counters(logic [6:0] generation);
+    logic [45:0] addr;
+    int read;
+    int entry;
+    addr = fresh_line(1);
+    u_device.line_hold[addr] = 1;
+    read = read_line(addr, 0);
+    wait_sent(read, "read under a held BISnp");
+    void'(u_device.push_snoop(addr, 4'd2, 0, 0));
+    wait_cycles(20);
+    for (int index = 0; index < 65540; index++) begin
+      while (u_device.owed() >= 16 || u_device.snoop_queue.size() >= 8) begin
+        @(posedge core_clk);
+      end
+      entry = PENDING_ENTRIES + index % (64 - PENDING_ENTRIES);
+      u_device.forge(0, make_tag(generation, 6, entry), OP_CMP, '0, 0);
+      u_device.forge(1, make_tag(generation + 7'd1, index % 8, index % 64), OP_MEM_DATA, '0, 0);
+      void'(u_device.push_snoop(addr, 4'(index % 3), 0, 1));
+    end
+    wait_device_quiet(200);
+    u_device.line_hold.delete(addr);
+    drain(500);
+    ring_read_all(0);
+    ring_wait("the saturated counters");
   endtask
 
   // ======================================================================
@@ -1617,6 +1793,27 @@ module hmb_tb;
     end
     $display("worst fab_req to m2s_req: %0d cycles (bound 10)", worst_read);
     $display("worst s2m_bisnp to m2s_birsp: %0d cycles (bound 9)", worst_snoop);
+
+    // Two DRS back to back into one slice, and nothing after them. The
+    // device holds both reads' data until both are due, and then returns
+    // them together.
+    for (int slice = 0; slice < 8; slice++) begin
+      logic [45:0] pair[2];
+      int reads[2];
+      foreach (pair[index]) begin
+        pair[index] = fresh_line(slice);
+        u_device.line_hold[pair[index]] = 1;
+        reads[index] = read_line(pair[index], 0);
+      end
+      foreach (reads[index]) begin
+        wait_sent(reads[index], "read of a DRS pair");
+      end
+      wait_cycles(30);
+      foreach (pair[index]) begin
+        u_device.line_hold.delete(pair[index]);
+      end
+      drain(200);
+    end
   endtask
 
   // ======================================================================
@@ -1658,6 +1855,7 @@ module hmb_tb;
     case (test_name)
       "workload": watchdog_cycles = 12000;
       "random", "backpressure", "ring": watchdog_cycles = 30000;
+      "bad_tags": watchdog_cycles = 90000;
       default: watchdog_cycles = 15000;
     endcase
     fork
