@@ -46,11 +46,11 @@ set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports carry nothing while scan_en is low, yet the chain ends are
-# registers. They get the whole cycle here, since their budget is the shift
+# registers and stay timed. The budget that matters for them is the shift
 # mode's.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 300 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The reset pins are asynchronous and feed only the first stage of their

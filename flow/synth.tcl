@@ -47,7 +47,7 @@ hierarchy -check -top $design
 
 # The modules that the top instantiates are its units. They stay modules, so
 # that their cells keep the unit's name in the placed design. Wrappers and
-# helpers below them are flattened into their parents. read_slang names a
+# small modules below them are flattened into their parents. read_slang names a
 # module after its instance (unit$top.instance), so a unit that is used once
 # gets its own name back.
 synth -top $design -run :fine

@@ -7,6 +7,35 @@ synth = "build/hmb_top/1_synth.v"
 odb = "build/hmb_top/6_final.odb"
 gds = "build/hmb_top/6_final.gds"
 
+# Ports that the locked budgets leave out: scan and the clock and reset pins
+# in both modes, and every port in shift mode, where the functional ports
+# hold still and keep a share of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[macro]]
 name = "hmb_slice"
 lef = "build/hmb_slice/views/hmb_slice.lef"

@@ -55,15 +55,18 @@ foreach region [$block getRegions] {
 }
 write_db $build/3_1_global.odb
 
-# repair
+# port buffers and repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
 # scan_en is held by case analysis in both modes, which hides its load from
 # repair_design. It is released for a second pass, so that the scan flops
 # get a buffer tree on it like any other load.
-estimate_parasitics -placement
-repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup
 write_db $build/3_2_repair.odb
 
@@ -94,7 +97,8 @@ close $report
 puts [exec cat $build/reports/3_place_relays.txt]
 
 # Congestion, from a global route that is not kept. Over the slices only M6
-# and M7 are free. The clock nets are left out until their tree exists. Five
-# rip-up rounds show where the overflow stays, each takes minutes here.
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 5 \
+# and M7 are free. The clock nets are left out until their tree exists. Two
+# rip-up rounds show where the overflow stays; each takes several minutes
+# while the spine overflows.
+global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 2 \
   -congestion_report_file $build/reports/3_place_congestion.rpt

@@ -25,11 +25,12 @@ top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 
 # Yosys keeps merged Liberty in a cache under TMPDIR, keyed without the
-# files' order. The top's own folder keeps other runs' merges out of it.
+# files' order, so the top gets a folder of its own. The path stays short
+# because ABC hangs on a long TMPDIR when TERM is unset, as it is in CI.
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): $(SLICE)/stamps/views.$(SLICE_VIEWS_KEY)
 	rm -f $(TOP)/stamps/synth.*
-	mkdir -p $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/synth/tmp
-	$(TOP_ENV) TMPDIR=$(CURDIR)/$(TOP)/synth/tmp WORK_DIR=$(TOP)/synth REPORT_DIR=$(TOP)/reports \
+	mkdir -p $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/synth /tmp/hmb_top_synth
+	$(TOP_ENV) TMPDIR=/tmp/hmb_top_synth WORK_DIR=$(TOP)/synth REPORT_DIR=$(TOP)/reports \
 	  OUTPUT=$(TOP)/1_synth.v RTL_FILES="$(TOP_RTL)" yosys -q -l $(TOP)/logs/1_synth.log -c flow/hmb_top/synth.tcl
 	touch $@
 

@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at SS with the
+5% derates, 30 ps of setup uncertainty, scan flops and clock gates, and ideal
+clocks before the clock tree. Area is standard-cell area without macros.
+"Commit" is the commit whose RTL, constraints and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 10 10 8 8 10 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um²)
+     - commit
+   * - `Slice placement <slice_place.rst>`__, after repair_design
+     - 3_2_repair
+     - -45.3
+     - -915
+     - not run
+     - not run
+     - not run
+     - 5,623
+     - 273869a
+   * - `Slice placement <slice_place.rst>`__
+     - 3_place
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,623
+     - 273869a
+   * - `Slice clock-tree trial <slice_place.rst>`__
+     - 4_cts
+     - -21.6
+     - -182
+     - +9.6
+     - not run
+     - not run
+     - 6,444
+     - earlier RTL
+   * - `Top placement <top_place.rst>`__
+     - 3_place
+     - -475.1
+     - -994,535
+     - not run
+     - not run
+     - not run
+     - 13,239
+     - df794f2

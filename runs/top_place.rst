@@ -1,0 +1,49 @@
+Top placement
+=============
+
+The top was synthesized with ``hmb_slice`` as a hard block from the slice's
+placed Liberty view, floorplanned on the 270 x 594 um die with the eight
+slices in two columns (the east column mirrored), and placed at 1.0 GHz with
+the slice's views (``make top``). Synthesis gave 52,305 cells, 51,036 without
+buffers and ties, with 18,357 flops, against the plan's estimate of 16,000.
+
+.. image:: pictures/top_place.png
+   :width: 200
+
+Slices are grey. The two spine relays (rows 1-2 pink, rows 3-4 cyan) hold most
+of the top's cells, and the band units sit at the north and south edges.
+
+Worst path
+----------
+
+Placed WNS at SS was -475 ps and TNS -994.5 ns. The worst paths all cross from
+one relay to the other without a register: the line arbiter of relay 1-2
+selects one of its four slices' RwD lines (about 640 bits), the line crosses
+the 272 um between the relays, passes relay 3-4's merge and ends in the M2S
+RwD output port register.
+
+.. code-block:: text
+
+   Startpoint: u_relay_rows_1_2/u_line_arbiter.pointer[1]$_SDFFE_PN0P_
+   Endpoint: u_link_egress/u_rwd_port.out_data[599]$_DFF_P_
+    104.6 ^ u_relay_rows_1_2/u_line_arbiter.pointer[1]$_SDFFE_PN0P_/QN
+    636.1 ^ u_relay_rows_1_2/place22982/Y (BUFx6f_ASAP7_75t_L)
+    933.2 v u_relay_rows_3_4/place21744/Y (BUFx6f_ASAP7_75t_L)
+   1349.1 v u_relay_rows_3_4/_19289_/Y (NAND2x1_ASAP7_75t_L)
+   1421.7 v u_link_egress/u_rwd_port.out_data[599]$_DFF_P_/D
+   -475.1   slack (VIOLATED)
+
+The RTL folded the merge registers of the shared buses into the output port
+stages to save about 1,200 flops, and the handshake between the relays is a
+combinational valid and ready over the same distance. That cannot meet 1 ns
+at this distance. The fix is a register at the far relay's output on each
+shared bus and registered flow control between the relays; the request path
+of rows 1 and 2 has the spare cycle for it in the latency table of the plan.
+
+Open
+----
+
+* The RTL fix above, then placement again.
+* The top's size (51,036 cells against the 48,000 that the sign-off allows for
+  the planned 32,000) is listed in ``signoff/pending``.
+* Congestion, clock tree and routing were not judged on this run.
