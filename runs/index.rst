@@ -55,3 +55,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 13,239
      - df794f2
+   * - `Top placement, second <top_place.rst>`__
+     - 3_place
+     - -483.0
+     - -1,113,700
+     - not run
+     - 770,660
+     - not run
+     - not measured
+     - a2cd709

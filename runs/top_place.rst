@@ -40,10 +40,46 @@ at this distance. The fix is a register at the far relay's output on each
 shared bus and registered flow control between the relays; the request path
 of rows 1 and 2 has the spare cycle for it in the latency table of the plan.
 
+Second placement and congestion
+-------------------------------
+
+A second placement with port buffers (``buffer_ports``) ahead of repair gave
+WNS -387.6 ps after repair and -483.0 ps after detailed placement, TNS
+-1,113.7 ns over about 3,900 endpoints, at 84,355 placed cells. The violating
+endpoints fall into four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - endpoints
+     - worst (ps)
+   * - relay 1-2 to the M2S RwD port register, through relay 3-4
+     - 1,374
+     - -483
+   * - relay 3-4 to the fabric response port register, through relay 1-2
+     - 1,052
+     - -433
+   * - relay 1-2 line arbiter pointer, through relay 3-4 and back
+     - not counted
+     - -388
+   * - relay beat select to ``t2s_dat`` (one flop fanning out to about 300
+       mux cells)
+     - about 1,200
+     - -263 to -374
+
+A global route for congestion (two rip-up rounds, clock nets left out) ended
+with 770,660 overflow (M3 287k, M5 249k, M7 169k, M6 43k, M4 15k, M2 7k), in
+the spine and in strips about 20 um wide over the slices beside it. Up to
+7,886 nets cross one horizontal cut of the spine, against 3,981 vertical tracks
+on M3, M5 and M7 and the plan's estimate of about 2,600 signals per cut. The
+spine must be widened or carry fewer signals per cut, and the plan's track
+table must be redone from the netlist.
+
 Open
 ----
 
 * The RTL fix above, then placement again.
 * The top's size (51,036 cells against the 48,000 that the sign-off allows for
   the planned 32,000) is listed in ``signoff/pending``.
-* Congestion, clock tree and routing were not judged on this run.
+* The spine congestion above; clock tree and routing were not run.

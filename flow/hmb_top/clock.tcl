@@ -12,9 +12,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 source flow/common/reports.tcl
 
-# The trunk runs on M6 and M7, which cost less than the platform's mean
-# clock wire, and the buffers sit in the bands, spine and channels, the only
-# places with rows.
+# Clock wires are estimated as M6, the tree's own layer, rather than by the
+# platform's mean clock wire. The buffers can only land in the bands, the
+# spine and the channels, which hold the rows.
 set_wire_rc -clock -layer M6
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \

@@ -100,5 +100,5 @@ puts [exec cat $build/reports/3_place_relays.txt]
 # and M7 are free. The clock nets are left out until their tree exists. Two
 # rip-up rounds show where the overflow stays; each takes several minutes
 # while the spine overflows.
-global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 2 \
+global_route -verbose -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 2 \
   -congestion_report_file $build/reports/3_place_congestion.rpt
