@@ -32,6 +32,14 @@ module hmb_bisnp
   output logic [BITAG_BITS-1:0]           m2s_birsp_bitag
 );
 
+  // The last reset stage is a register of this unit, so that the unit's
+  // reset net starts here rather than at the reset controller.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int ANSWER_DEPTH = 8;
   localparam int ANSWER_BITS = $clog2(ANSWER_DEPTH);
   localparam int FLIGHT_STAGES = 6;
@@ -40,7 +48,7 @@ module hmb_bisnp
 
   // port register, which also drives the snoop bus
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       snoop_valid <= 1'b0;
     end else begin
       snoop_valid <= s2m_bisnp_valid & s2m_bisnp_ready;
@@ -59,7 +67,7 @@ module hmb_bisnp
   logic [FLIGHT_STAGES:1][BITAG_BITS-1:0] flight_bitag;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flight_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[FLIGHT_STAGES-1:1], snoop_valid};
@@ -92,7 +100,7 @@ module hmb_bisnp
   logic                                    answer_pop;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       answer_write <= '0;
       answer_read <= '0;
       answer_count <= '0;
@@ -121,7 +129,7 @@ module hmb_bisnp
   assign reserved_next = reserved + (ANSWER_BITS + 1)'(snoop_valid) - (ANSWER_BITS + 1)'(answer_later) - (ANSWER_BITS + 1)'(answer_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reserved <= '0;
       s2m_bisnp_ready <= 1'b0;
     end else begin
@@ -145,7 +153,7 @@ module hmb_bisnp
   endfunction
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       release_write <= '0;
       release_read <= '0;
       release_count <= '0;
@@ -174,6 +182,8 @@ module hmb_bisnp
 
   // BIRsp arbiter: eight release queues and the answer queue
   logic [SLICES:0] source_ready;
+  logic [SLICES:0] source_hold;
+  logic [SLICES:0] source_advance;
   logic [SLICES:0] grant;
   logic            send;
   logic            port_ready;
@@ -186,14 +196,25 @@ module hmb_bisnp
     source_ready[SLICES] = answer_count != '0;
   end
 
+  // sources of the next cycle when the granted one sends or not
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      source_hold[slice] = (release_count[slice] + (RELEASE_BITS + 1)'(release_valid[slice])) != '0;
+      source_advance[slice] = (release_count[slice] + (RELEASE_BITS + 1)'(release_valid[slice]) - (RELEASE_BITS + 1)'(grant[slice])) != '0;
+    end
+    source_hold[SLICES] = (answer_count + (ANSWER_BITS + 1)'(answer_now)) != '0;
+    source_advance[SLICES] = (answer_count + (ANSWER_BITS + 1)'(answer_now) - (ANSWER_BITS + 1)'(grant[SLICES])) != '0;
+  end
+
   hmb_top_round_robin #(
     .WIDTH (SLICES + 1)
   ) u_arbiter (
-    .clk     (core_clk),
-    .rst_n   (rst_n),
-    .request (source_ready),
-    .advance (send),
-    .grant   (grant)
+    .clk             (core_clk),
+    .rst_n           (reset_n),
+    .request_hold    (source_hold),
+    .request_advance (source_advance),
+    .advance         (send),
+    .grant           (grant)
   );
 
   assign send = (|source_ready) & port_ready;
@@ -212,18 +233,24 @@ module hmb_bisnp
     end
   end
 
+  // one source, which sees a ready whenever the skid register is empty
   hmb_output_stage #(
     .WIDTH (BITAG_BITS)
   ) u_port (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (|source_ready),
-    .in_ready  (port_ready),
-    .in_data   (send_bitag),
-    .out_valid (m2s_birsp_valid),
-    .out_ready (m2s_birsp_ready),
-    .out_data  (m2s_birsp_bitag)
+    .clk        (core_clk),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
+    .near_valid (|source_ready),
+    .near_more  (1'b1),
+    .near_data  (send_bitag),
+    .near_ready (port_ready),
+    .far_valid  (1'b0),
+    .far_more   (1'b0),
+    .far_data   ('0),
+    .far_ready  (),
+    .out_valid  (m2s_birsp_valid),
+    .out_ready  (m2s_birsp_ready),
+    .out_data   (m2s_birsp_bitag)
   );
 
   assign m2s_birsp_opcode = OP_BIRSP_I;

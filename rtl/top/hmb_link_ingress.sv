@@ -10,6 +10,7 @@ module hmb_link_ingress
 (
   input  logic                       core_clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       s2m_ndr_valid,
   output logic                       s2m_ndr_ready,
@@ -48,6 +49,14 @@ module hmb_link_ingress
   output logic                       drs_dropped
 );
 
+  // The last reset stage is a register of this unit, so that the unit's
+  // reset net starts here rather than at the reset controller.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int CREDIT_BITS = $clog2(T2S_RSP_LINES + 1);
 
   // port registers
@@ -61,7 +70,7 @@ module hmb_link_ingress
   logic [LINE_BITS-1:0]     drs_port_data;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ndr_port_valid <= 1'b0;
       drs_port_valid <= 1'b0;
     end else begin
@@ -79,11 +88,33 @@ module hmb_link_ingress
       ndr_port_opcode <= s2m_ndr_opcode;
       ndr_port_tag <= s2m_ndr_tag;
     end
-    drs_port_opcode <= s2m_drs_ready ? s2m_drs_opcode : drs_port_opcode;
-    drs_port_tag <= s2m_drs_ready ? s2m_drs_tag : drs_port_tag;
-    drs_port_poison <= s2m_drs_ready ? s2m_drs_poison : drs_port_poison;
-    drs_port_data <= ({LINE_BITS{s2m_drs_ready}} & s2m_drs_data) | ({LINE_BITS{~s2m_drs_ready}} & drs_port_data);
+    if (s2m_drs_ready) begin
+      drs_port_opcode <= s2m_drs_opcode;
+      drs_port_tag <= s2m_drs_tag;
+      drs_port_poison <= s2m_drs_poison;
+    end
   end
+
+  // The DRS data registers of the port and route stages load through one
+  // clock gate. The route register holds the line inverted, because the scan
+  // flops have only a QN output. The port register's QN then feeds it
+  // directly, and its own QN drives the bus.
+  logic                 drs_load_clk;
+  logic [LINE_BITS-1:0] drs_route_data_n;
+
+  hmb_clock_gate u_drs_load_gate (
+    .clk         (core_clk),
+    .enable      (s2m_drs_ready),
+    .test_enable (scan_en),
+    .gated_clk   (drs_load_clk)
+  );
+
+  always_ff @(posedge drs_load_clk) begin
+    drs_port_data <= s2m_drs_data;
+    drs_route_data_n <= ~drs_port_data;
+  end
+
+  assign drs_data = ~drs_route_data_n;
 
   // route registers
   logic                  ndr_route_valid;
@@ -106,36 +137,44 @@ module hmb_link_ingress
       drs_opcode <= drs_port_opcode;
       drs_poison <= drs_port_poison;
     end
-    drs_data <= ({LINE_BITS{s2m_drs_ready}} & drs_port_data) | ({LINE_BITS{~s2m_drs_ready}} & drs_data);
   end
 
-  // response credits and beat slots per slice
+  // Response credits per slice, and beat slots per lane. A relay puts the
+  // beats of slices in one column on one lane register, so lines for the two
+  // slices of a lane are kept apart like lines for one slice.
+  localparam int LANES = 4;
+
   logic [SLICES-1:0][CREDIT_BITS-1:0] credit;
   logic [SLICES-1:0][CREDIT_BITS-1:0] credit_next;
-  logic [SLICES-1:0][1:0]             wait_cycles;
-  logic [SLICES-1:0][1:0]             wait_next;
+  logic [LANES-1:0][1:0]              wait_cycles;
+  logic [LANES-1:0][1:0]              wait_next;
   logic [SLICES-1:0]                  take;
+  logic [1:0]                         bus_lane;
+
+  assign bus_lane = {drs_slice[2], drs_slice[0]};
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       take[slice] = drs_valid & (drs_slice == SLICE_BITS'(slice));
       credit_next[slice] = credit[slice] + CREDIT_BITS'(credit_return[slice]) - CREDIT_BITS'(take[slice]);
-      if (take[slice]) begin
-        wait_next[slice] = wait_cycles[slice] + 2'd1;
-      end else if (wait_cycles[slice] != 2'd0) begin
-        wait_next[slice] = wait_cycles[slice] - 2'd1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (drs_valid && bus_lane == 2'(lane)) begin
+        wait_next[lane] = wait_cycles[lane] + 2'd1;
+      end else if (wait_cycles[lane] != 2'd0) begin
+        wait_next[lane] = wait_cycles[lane] - 2'd1;
       end else begin
-        wait_next[slice] = 2'd0;
+        wait_next[lane] = 2'd0;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         credit[slice] <= CREDIT_BITS'(T2S_RSP_LINES);
-        wait_cycles[slice] <= 2'd0;
       end
+      wait_cycles <= '0;
     end else begin
       credit <= credit_next;
       wait_cycles <= wait_next;
@@ -148,14 +187,14 @@ module hmb_link_ingress
   logic launchable;
 
   assign drs_waiting = drs_route_valid & ~drs_route_stale;
-  assign launchable = drs_waiting & (credit[drs_slice] != '0) & ~wait_cycles[drs_slice][1];
+  assign launchable = drs_waiting & (credit[drs_slice] != '0) & ~wait_cycles[bus_lane][1];
 
   hmb_beat_owner #(
     .INITIAL_OWNER (1'b0),
     .HOLD_CYCLES   (256)
   ) u_owner (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .waiting      (drs_waiting),
     .launchable   (launchable),
     .peer_request (peer_request),
@@ -187,7 +226,7 @@ module hmb_link_ingress
       drs_stale_next = drs_route_stale;
       drs_slice_next = drs_slice;
     end
-    slot_wait_next = wait_next[drs_slice_next];
+    slot_wait_next = wait_next[{drs_slice_next[2], drs_slice_next[0]}];
     drs_sends_next = drs_valid_next & ~drs_stale_next & (credit_next[drs_slice_next] != '0) & owner_next & ~slot_wait_next[1];
     drs_go_next = (drs_valid_next & drs_stale_next) | drs_sends_next;
 
@@ -204,7 +243,7 @@ module hmb_link_ingress
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ndr_route_valid <= 1'b0;
       ndr_route_go <= 1'b0;
       drs_route_valid <= 1'b0;

@@ -2,9 +2,11 @@
 // link tag generation
 //
 // Each pin reset is synchronized in its own clock and goes through one more
-// stage before it reaches the top's logic and the slices, so both release on
-// the same edge. The generation counts core resets that end while the ring
-// is running. It is not cleared by a core reset, because a response to a
+// stage before it reaches the logic, so that all of it releases on the same
+// edge. For the core reset that stage is here for the slices, the ring stop
+// and the top registers, and inside each band unit and relay, which take the
+// synchronizer's output. The generation counts core resets that end while the
+// ring is running. It is not cleared by a core reset, because a response to a
 // request from before that reset must carry a stale generation.
 module hmb_reset_ctrl
   import hmb_pkg::*;
@@ -14,12 +16,12 @@ module hmb_reset_ctrl
   input  logic                       core_rst_n,
   input  logic                       ring_rst_n,
 
+  output logic                       core_synced_n,
   output logic                       core_reset_n,
   output logic                       ring_reset_n,
   output logic [GENERATION_BITS-1:0] generation
 );
 
-  logic core_synced_n;
   logic ring_synced_n;
   logic ring_running;
   logic core_was_running;

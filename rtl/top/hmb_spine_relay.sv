@@ -1,12 +1,11 @@
 // Spine relay between two rows of slices, one register stage on every bus
 //
-// Going down, the relay registers the request, DRS, NDR and snoop buses, takes
-// off the lines for its four slices and splits them into beats, which leave in
-// the line's first two cycles there or one cycle later when its source asked
-// for a delay. The request and DRS buses share one data register, because the
-// beat token lets only one of them carry data at a time. Going up, it keeps
-// one M2S item and one fabric response per slice and offers them in round
-// robin, merged with the other relay's offer where this relay is nearer the port.
+// Going down, the relay registers the request, DRS, NDR and snoop buses and
+// splits the lines for its four slices into beats. Two lane registers, one
+// per slice column, drive the slices' beat ports, so no logic sits between a
+// relay register and a slice pin. Going up, it keeps one M2S item and one
+// fabric response per slice, and moves them in round robin into its own
+// output registers, which the band ports empty with registered readies.
 module hmb_spine_relay
   import hmb_pkg::*;
 #(
@@ -93,15 +92,16 @@ module hmb_spine_relay
   output logic                              link_request_out,
   output logic                              link_token_out,
 
-  // M2S items and fabric responses toward the output ports. The south relay
-  // also takes the north relay's M2S offers, and the north relay takes the
-  // south relay's fabric responses.
+  // output registers toward the band ports; "more" says that another item
+  // waits here for the register
   output logic                              header_valid,
+  output logic                              header_more,
   output logic [SLICE_BITS-1:0]             header_slice,
   output logic [ENTRY_BITS-1:0]             header_entry,
   output logic [ADDR_BITS-1:0]              header_addr,
   input  logic                              header_ready,
   output logic                              line_valid,
+  output logic                              line_more,
   output logic [SLICE_BITS-1:0]             line_slice,
   output logic [ENTRY_BITS-1:0]             line_entry,
   output logic [ADDR_BITS-1:0]              line_addr,
@@ -109,33 +109,12 @@ module hmb_spine_relay
   output logic [LINE_BYTES-1:0]             line_be,
   input  logic                              line_ready,
   output logic                              response_valid,
+  output logic                              response_more,
   output logic [FABRIC_ID_BITS-1:0]         response_id,
   output logic                              response_write,
   output logic                              response_error,
   output logic [LINE_BITS-1:0]              response_data,
   input  logic                              response_ready,
-
-  // the other relay's offers, used only where they are merged
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                              header_far_valid,
-  input  logic [SLICE_BITS-1:0]             header_far_slice,
-  input  logic [ENTRY_BITS-1:0]             header_far_entry,
-  input  logic [ADDR_BITS-1:0]              header_far_addr,
-  input  logic                              line_far_valid,
-  input  logic [SLICE_BITS-1:0]             line_far_slice,
-  input  logic [ENTRY_BITS-1:0]             line_far_entry,
-  input  logic [ADDR_BITS-1:0]              line_far_addr,
-  input  logic [LINE_BITS-1:0]              line_far_data,
-  input  logic [LINE_BYTES-1:0]             line_far_be,
-  input  logic                              response_far_valid,
-  input  logic [FABRIC_ID_BITS-1:0]         response_far_id,
-  input  logic                              response_far_write,
-  input  logic                              response_far_error,
-  input  logic [LINE_BITS-1:0]              response_far_data,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic                              header_far_ready,
-  output logic                              line_far_ready,
-  output logic                              response_far_ready,
 
   // the four slices
   output logic [3:0]                        t2s_req_valid,
@@ -178,6 +157,14 @@ module hmb_spine_relay
   input  logic [3:0]                        s2t_credit_rsp
 );
 
+  // The last reset stage is a register of this unit, so that the unit's
+  // reset net starts here rather than at the reset controller.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam int LOCAL = 4;
 
   function automatic logic [LOCAL-1:0] local_hit(input logic valid, input logic [SLICE_BITS-1:0] slice);
@@ -199,19 +186,42 @@ module hmb_spine_relay
     return slice;
   endfunction
 
-  // One data register serves both the fabric request bus and the DRS bus.
-  // Only the holder of the beat token sends lines with data, so in any cycle
-  // at most one of the two buses carries data through a relay.
-  logic                  carry_request;
+  // Bus class. Only the holder of the beat token sends lines with data, and
+  // the token passes every relay after the last line of one class and before
+  // the first of the other. Following it here gives the shared data register
+  // a select from a local register rather than from the other relay's valid.
+  logic carry_request;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      carry_request <= 1'b1;
+    end else if (steer_token_in) begin
+      carry_request <= 1'b0;
+    end else if (link_token_in) begin
+      carry_request <= 1'b1;
+    end
+  end
+
+  // One data register serves the fabric request bus and the DRS bus. The
+  // data registers here hold their word inverted, because the scan flops have
+  // only a QN output. The buses and the slice pins then take QN directly.
+  logic [LINE_BITS-1:0]  incoming_data;
+  logic [LINE_BYTES-1:0] incoming_be;
+  logic [LINE_BITS-1:0]  carried_data_n;
+  logic [LINE_BYTES-1:0] carried_be_n;
   logic [LINE_BITS-1:0]  carried_data;
   logic [LINE_BYTES-1:0] carried_be;
 
-  assign carry_request = req_in_valid & req_in_write;
+  assign incoming_data = ({LINE_BITS{carry_request}} & req_in_data) | ({LINE_BITS{~carry_request}} & drs_in_data);
+  assign incoming_be = {LINE_BYTES{carry_request}} & req_in_be;
 
   always_ff @(posedge core_clk) begin
-    carried_data <= ({LINE_BITS{carry_request}} & req_in_data) | ({LINE_BITS{~carry_request}} & drs_in_data);
-    carried_be <= {LINE_BYTES{carry_request}} & req_in_be;
+    carried_data_n <= ~incoming_data;
+    carried_be_n <= ~incoming_be;
   end
+
+  assign carried_data = ~carried_data_n;
+  assign carried_be = ~carried_be_n;
 
   // fabric request header
   logic [LOCAL-1:0]          req_hit;
@@ -223,7 +233,7 @@ module hmb_spine_relay
   logic                      req_delay;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_hit <= '0;
       req_forward <= 1'b0;
     end else begin
@@ -264,7 +274,7 @@ module hmb_spine_relay
   logic                  drs_delay;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       drs_hit <= '0;
       drs_forward <= 1'b0;
     end else begin
@@ -297,7 +307,7 @@ module hmb_spine_relay
   logic [2:0]            ndr_opcode;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ndr_hit <= '0;
       ndr_forward <= 1'b0;
     end else begin
@@ -334,78 +344,124 @@ module hmb_spine_relay
     end
   end
 
-  // Beats. Each source keeps its lines to one slice two beats apart, so at
-  // every edge a slice is offered at most one of three shared slots: the
-  // first beat of the line that just arrived, a beat of the line one cycle
-  // old, or the delayed second beat of the line two cycles old.
-  logic                  request_line;
-  logic [LOCAL-1:0]      first_hit;
+  // Beats. A line with data for slice i takes lane i % 2, which is the slice
+  // column. Its beats use the lane in the line's first two cycles here, or in
+  // the next two when its source asked for a delay. The sources keep the
+  // lines of one lane apart so that these never overlap.
+  logic             arriving_request;
+  logic [LOCAL-1:0] arriving_hit;
+  logic             arriving_delay;
 
-  assign request_line = (|req_hit) & req_write;
-  assign first_hit = (req_write && !req_delay ? req_hit : '0) | (drs_delay ? '0 : drs_hit);
+  assign arriving_request = req_in_valid & req_in_write;
+  assign arriving_hit = local_hit(arriving_request, req_in_slice) | local_hit(drs_in_valid, drs_in_slice);
+  assign arriving_delay = arriving_request ? req_in_delay : drs_in_delay;
 
-  // one cycle old
-  logic [LOCAL-1:0]      older_hit;
-  logic                  older_delay;
-  logic                  older_response;
-  logic [LINE_BITS-1:0]  older_data;
-  logic [LINE_BYTES-1:0] older_be;
-  logic [BEAT_BITS-1:0]  middle_data;
-  logic [BEAT_BYTES-1:0] middle_be;
+  // the line in the data register, and a delayed line one cycle older
+  logic [LOCAL-1:0] line_hit;
+  logic             line_delay;
+  logic             line_response;
+  logic [LOCAL-1:0] late_hit;
+  logic             late_response;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      older_hit <= '0;
-    end else if (request_line) begin
-      older_hit <= req_hit;
+    if (!reset_n) begin
+      line_hit <= '0;
+      late_hit <= '0;
     end else begin
-      older_hit <= drs_hit;
+      line_hit <= arriving_hit;
+      late_hit <= line_delay ? line_hit : '0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    older_response <= ~request_line;
-    older_delay <= request_line ? req_delay : drs_delay;
-    older_data <= carried_data;
-    older_be <= carried_be;
+    line_delay <= arriving_delay;
+    line_response <= ~arriving_request;
+    late_response <= line_response;
   end
 
-  assign middle_data = ({BEAT_BITS{older_delay}} & older_data[BEAT_BITS-1:0]) | ({BEAT_BITS{~older_delay}} & older_data[LINE_BITS-1:BEAT_BITS]);
-  assign middle_be = ({BEAT_BYTES{older_delay}} & older_be[BEAT_BYTES-1:0]) | ({BEAT_BYTES{~older_delay}} & older_be[LINE_BYTES-1:BEAT_BYTES]);
+  // the second half of a delayed line waits here one cycle
+  logic                  late_clk;
+  logic [BEAT_BITS-1:0]  late_data;
+  logic [BEAT_BYTES-1:0] late_be;
 
-  // two cycles old, delayed lines only
-  logic [LOCAL-1:0]      oldest_hit;
-  logic                  oldest_response;
-  logic [BEAT_BITS-1:0]  oldest_data;
-  logic [BEAT_BYTES-1:0] oldest_be;
+  hmb_clock_gate u_late_gate (
+    .clk         (core_clk),
+    .enable      (line_delay & (|line_hit)),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late_data <= carried_data[LINE_BITS-1:BEAT_BITS];
+    late_be <= carried_be[LINE_BYTES-1:BEAT_BYTES];
+  end
+
+  // lane registers
+  logic [1:0]                  lane_response;
+  logic [1:0][BEAT_BITS-1:0]   lane_data_n;
+  logic [1:0][BEAT_BYTES-1:0]  lane_be_n;
+  logic [LOCAL-1:0]            beat_valid;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic arriving_lane;
+    logic in_line;
+    logic in_late;
+    logic take_high;
+    logic take_low;
+    logic take_late;
+    logic take_new;
+
+    assign arriving_lane = arriving_hit[lane] | arriving_hit[lane + 2];
+    assign in_line = line_hit[lane] | line_hit[lane + 2];
+    assign in_late = late_hit[lane] | late_hit[lane + 2];
+
+    // selects of the lane's next beat, decoded a cycle early
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        take_high <= 1'b0;
+        take_low <= 1'b0;
+        take_late <= 1'b0;
+        take_new <= 1'b1;
+      end else begin
+        take_high <= arriving_lane & ~arriving_delay;
+        take_low <= arriving_lane & arriving_delay;
+        take_late <= take_low;
+        take_new <= ~arriving_lane & ~take_low;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      lane_data_n[lane] <= ~(({BEAT_BITS{take_high}} & carried_data[LINE_BITS-1:BEAT_BITS])
+                           | ({BEAT_BITS{take_low}} & carried_data[BEAT_BITS-1:0])
+                           | ({BEAT_BITS{take_late}} & late_data)
+                           | ({BEAT_BITS{take_new}} & incoming_data[BEAT_BITS-1:0]));
+      lane_be_n[lane] <= ~(({BEAT_BYTES{take_high}} & carried_be[LINE_BYTES-1:BEAT_BYTES])
+                         | ({BEAT_BYTES{take_low}} & carried_be[BEAT_BYTES-1:0])
+                         | ({BEAT_BYTES{take_late}} & late_be)
+                         | ({BEAT_BYTES{take_new}} & incoming_be[BEAT_BYTES-1:0]));
+      if (in_line) begin
+        lane_response[lane] <= line_response;
+      end else if (in_late) begin
+        lane_response[lane] <= late_response;
+      end else begin
+        lane_response[lane] <= ~arriving_request;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      oldest_hit <= '0;
+    if (!reset_n) begin
+      beat_valid <= '0;
     end else begin
-      oldest_hit <= older_delay ? older_hit : '0;
+      beat_valid <= line_hit | late_hit | (arriving_delay ? '0 : arriving_hit);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    oldest_response <= older_response;
-    oldest_data <= older_data[LINE_BITS-1:BEAT_BITS];
-    oldest_be <= older_be[LINE_BYTES-1:BEAT_BYTES];
-  end
-
-  always_comb begin
-    for (int index = 0; index < LOCAL; index++) begin
-      t2s_dat_valid[index] = first_hit[index] | older_hit[index] | oldest_hit[index];
-      t2s_dat_rsp[index] = (first_hit[index] & ~request_line)
-                         | (older_hit[index] & older_response)
-                         | (oldest_hit[index] & oldest_response);
-      t2s_dat_data[index] = ({BEAT_BITS{first_hit[index]}} & carried_data[BEAT_BITS-1:0])
-                          | ({BEAT_BITS{older_hit[index]}} & middle_data)
-                          | ({BEAT_BITS{oldest_hit[index]}} & oldest_data);
-      t2s_dat_be[index] = ({BEAT_BYTES{first_hit[index]}} & carried_be[BEAT_BYTES-1:0])
-                        | ({BEAT_BYTES{older_hit[index]}} & middle_be)
-                        | ({BEAT_BYTES{oldest_hit[index]}} & oldest_be);
-    end
+  for (genvar index = 0; index < LOCAL; index++) begin : g_beat
+    assign t2s_dat_valid[index] = beat_valid[index];
+    assign t2s_dat_rsp[index] = lane_response[index % 2];
+    assign t2s_dat_data[index] = ~lane_data_n[index % 2];
+    assign t2s_dat_be[index] = ~lane_be_n[index % 2];
   end
 
   // Snoop register. The south relay holds the snoop one cycle more, so that
@@ -415,7 +471,7 @@ module hmb_spine_relay
   logic [ADDR_BITS-1:0]  snoop_addr;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       snoop_valid <= 1'b0;
     end else begin
       snoop_valid <= snoop_in_valid;
@@ -441,7 +497,7 @@ module hmb_spine_relay
     logic [ADDR_BITS-1:0]  held_addr;
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         held_valid <= 1'b0;
       end else begin
         held_valid <= snoop_valid;
@@ -458,9 +514,9 @@ module hmb_spine_relay
     assign t2s_snp_addr = held_addr;
   end
 
-  // lanes and credits
+  // per-slice lanes and credits
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       held_out <= '0;
       release_out_valid <= '0;
       request_credit_out <= '0;
@@ -499,8 +555,6 @@ module hmb_spine_relay
   assign t2s_credit_snp = release_credit_out[FIRST_SLICE +: LOCAL];
 
   // one M2S item and one fabric response per slice
-  logic [LOCAL-1:0]                      item_valid;
-  logic [LOCAL-1:0]                      item_write;
   logic [LOCAL-1:0][ENTRY_BITS-1:0]      item_entry;
   logic [LOCAL-1:0][ADDR_BITS-1:0]       item_addr;
   logic [LOCAL-1:0][1:0]                 item_beats;
@@ -509,7 +563,6 @@ module hmb_spine_relay
   logic [LOCAL-1:0][BEAT_BYTES-1:0]      item_low_be;
   logic [LOCAL-1:0][BEAT_BYTES-1:0]      item_high_be;
 
-  logic [LOCAL-1:0]                      answer_valid;
   logic [LOCAL-1:0]                      answer_write;
   logic [LOCAL-1:0][FABRIC_ID_BITS-1:0]  answer_id;
   logic [LOCAL-1:0]                      answer_error;
@@ -518,11 +571,13 @@ module hmb_spine_relay
   logic [LOCAL-1:0][BEAT_BITS-1:0]       answer_high_data;
 
   logic [LOCAL-1:0] header_grant;
+  logic [LOCAL-1:0] header_sent;
+  logic [LOCAL-1:0] request_credit;
   logic [LOCAL-1:0] line_grant;
   logic [LOCAL-1:0] response_grant;
-  logic             header_taken;
-  logic             line_taken;
-  logic             response_taken;
+  logic             header_load;
+  logic             line_load;
+  logic             response_load;
 
   for (genvar index = 0; index < LOCAL; index++) begin : slot
     logic item_done;
@@ -536,30 +591,12 @@ module hmb_spine_relay
     logic answer_low_clk;
     logic answer_high_clk;
 
-    assign item_done = (header_taken & header_grant[index]) | (line_taken & line_grant[index]);
-    assign answer_done = response_taken & response_grant[index];
+    assign item_done = (header_load & header_grant[index]) | (line_load & line_grant[index]);
+    assign answer_done = response_load & response_grant[index];
+    assign request_credit[index] = header_sent[index] | (line_load & line_grant[index]);
 
     // headers
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        item_valid[index] <= 1'b0;
-        answer_valid[index] <= 1'b0;
-      end else begin
-        if (s2t_req_valid[index]) begin
-          item_valid[index] <= 1'b1;
-        end else if (item_done) begin
-          item_valid[index] <= 1'b0;
-        end
-        if (s2t_rsp_valid[index]) begin
-          answer_valid[index] <= 1'b1;
-        end else if (answer_done) begin
-          answer_valid[index] <= 1'b0;
-        end
-      end
-    end
-
     logic                  header_clk;
-    logic                  stored_write;
     logic [ENTRY_BITS-1:0] stored_entry;
     logic [ADDR_BITS-1:0]  stored_addr;
 
@@ -571,12 +608,10 @@ module hmb_spine_relay
     );
 
     always_ff @(posedge header_clk) begin
-      stored_write <= s2t_req_write[index];
       stored_entry <= s2t_req_entry[index];
       stored_addr <= s2t_req_addr[index];
     end
 
-    assign item_write[index] = stored_write;
     assign item_entry[index] = stored_entry;
     assign item_addr[index] = stored_addr;
 
@@ -590,7 +625,7 @@ module hmb_spine_relay
 
     // beat counts
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         item_beats[index] <= 2'd0;
         answer_beats[index] <= 2'd0;
       end else begin
@@ -675,150 +710,219 @@ module hmb_spine_relay
 
     // credits back to the slice once its item has left
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         t2s_credit_req[index] <= 1'b0;
         t2s_credit_rsp[index] <= 1'b0;
       end else begin
-        t2s_credit_req[index] <= item_done;
+        t2s_credit_req[index] <= request_credit[index];
         t2s_credit_rsp[index] <= answer_done;
       end
     end
   end
 
-  // ready items
+  // Waiting items, kept in registers so that the arbiters start from flops.
+  // A MemRd header waits from the cycle after it arrives, a write line once
+  // its second beat is in, and a fabric response once its header (a write
+  // completion) or its second beat (read data) is in.
   logic [LOCAL-1:0] header_pending;
   logic [LOCAL-1:0] line_pending;
   logic [LOCAL-1:0] response_pending;
+  logic [LOCAL-1:0] header_new;
+  logic [LOCAL-1:0] line_new;
+  logic [LOCAL-1:0] response_new;
+  logic [LOCAL-1:0] header_hold;
+  logic [LOCAL-1:0] line_hold;
+  logic [LOCAL-1:0] response_hold;
+  logic [LOCAL-1:0] header_advance;
+  logic [LOCAL-1:0] line_advance;
+  logic [LOCAL-1:0] response_advance;
 
+  // items that start waiting, and the waiting items of the next cycle when
+  // the granted one stays or leaves
   always_comb begin
     for (int index = 0; index < LOCAL; index++) begin
-      header_pending[index] = item_valid[index] & ~item_write[index];
-      line_pending[index] = item_valid[index] & item_write[index] & (item_beats[index] == 2'd2);
-      response_pending[index] = answer_valid[index] & (answer_write[index] | (answer_beats[index] == 2'd2));
+      header_new[index] = s2t_req_valid[index] & ~s2t_req_write[index];
+      line_new[index] = s2t_dat_valid[index] & ~s2t_dat_rsp[index] & (item_beats[index] == 2'd1);
+      response_new[index] = (s2t_rsp_valid[index] & s2t_rsp_write[index])
+                          | (s2t_dat_valid[index] & s2t_dat_rsp[index] & (answer_beats[index] == 2'd1));
     end
   end
+
+  assign header_hold = header_new | header_pending;
+  assign line_hold = line_new | line_pending;
+  assign response_hold = response_new | response_pending;
+  assign header_advance = header_new | (header_pending & ~header_grant);
+  assign line_advance = line_new | (line_pending & ~line_grant);
+  assign response_advance = response_new | (response_pending & ~response_grant);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      header_pending <= '0;
+      line_pending <= '0;
+      response_pending <= '0;
+    end else begin
+      header_pending <= header_load ? header_advance : header_hold;
+      line_pending <= line_load ? line_advance : line_hold;
+      response_pending <= response_load ? response_advance : response_hold;
+    end
+  end
+
+  assign header_more = |header_pending;
+  assign line_more = |line_pending;
+  assign response_more = |response_pending;
 
   hmb_top_round_robin #(
     .WIDTH (LOCAL)
   ) u_header_arbiter (
-    .clk     (core_clk),
-    .rst_n   (rst_n),
-    .request (header_pending),
-    .advance (header_taken),
-    .grant   (header_grant)
+    .clk             (core_clk),
+    .rst_n           (reset_n),
+    .request_hold    (header_hold),
+    .request_advance (header_advance),
+    .advance         (header_load),
+    .grant           (header_grant)
   );
 
   hmb_top_round_robin #(
     .WIDTH (LOCAL)
   ) u_line_arbiter (
-    .clk     (core_clk),
-    .rst_n   (rst_n),
-    .request (line_pending),
-    .advance (line_taken),
-    .grant   (line_grant)
+    .clk             (core_clk),
+    .rst_n           (reset_n),
+    .request_hold    (line_hold),
+    .request_advance (line_advance),
+    .advance         (line_load),
+    .grant           (line_grant)
   );
 
   hmb_top_round_robin #(
     .WIDTH (LOCAL)
   ) u_response_arbiter (
-    .clk     (core_clk),
-    .rst_n   (rst_n),
-    .request (response_pending),
-    .advance (response_taken),
-    .grant   (response_grant)
+    .clk             (core_clk),
+    .rst_n           (reset_n),
+    .request_hold    (response_hold),
+    .request_advance (response_advance),
+    .advance         (response_load),
+    .grant           (response_grant)
   );
 
-  // Offers. Where this relay merges, the other relay's offer and its own
-  // slices alternate when both wait, and both go through one AND-OR level.
-  logic                  header_far;
-  logic                  line_far;
-  logic                  response_far;
-  logic [LOCAL-1:0]      header_select;
-  logic [LOCAL-1:0]      line_select;
-  logic [LOCAL-1:0]      response_select;
+  // Output registers. Each loads when it is empty or when the band takes its
+  // word in this cycle. The band's readies come straight from its registers,
+  // so no logic on the far side of the spine is in these paths.
+  assign header_load = (~header_valid | header_ready) & header_more;
+  assign line_load = (~line_valid | line_ready) & line_more;
+  assign response_load = (~response_valid | response_ready) & response_more;
 
-  if (NORTH) begin : north_offers
-    logic prefer_far;
-
-    assign header_far = 1'b0;
-    assign line_far = 1'b0;
-    assign response_far = response_far_valid & (~(|response_pending) | prefer_far);
-    assign header_far_ready = 1'b0;
-    assign line_far_ready = 1'b0;
-    assign response_far_ready = response_ready & response_far;
-    assign header_valid = |header_pending;
-    assign line_valid = |line_pending;
-    assign response_valid = response_far_valid | (|response_pending);
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        prefer_far <= 1'b0;
-      end else if (response_ready && response_far_valid && (|response_pending)) begin
-        prefer_far <= ~response_far;
-      end
-    end
-  end else begin : south_offers
-    logic prefer_far_header;
-    logic prefer_far_line;
-
-    assign header_far = header_far_valid & (~(|header_pending) | prefer_far_header);
-    assign line_far = line_far_valid & (~(|line_pending) | prefer_far_line);
-    assign response_far = 1'b0;
-    assign header_far_ready = header_ready & header_far;
-    assign line_far_ready = line_ready & line_far;
-    assign response_far_ready = 1'b0;
-    assign header_valid = header_far_valid | (|header_pending);
-    assign line_valid = line_far_valid | (|line_pending);
-    assign response_valid = |response_pending;
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        prefer_far_header <= 1'b0;
-        prefer_far_line <= 1'b0;
-      end else begin
-        if (header_ready && header_far_valid && (|header_pending)) begin
-          prefer_far_header <= ~header_far;
-        end
-        if (line_ready && line_far_valid && (|line_pending)) begin
-          prefer_far_line <= ~line_far;
-        end
-      end
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      header_valid <= 1'b0;
+      line_valid <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      header_valid <= header_load | (header_valid & ~header_ready);
+      line_valid <= line_load | (line_valid & ~line_ready);
+      response_valid <= response_load | (response_valid & ~response_ready);
     end
   end
 
-  assign header_select = header_grant & {LOCAL{~header_far}};
-  assign line_select = line_grant & {LOCAL{~line_far}};
-  assign response_select = response_grant & {LOCAL{~response_far}};
-  assign header_taken = header_ready & (|header_pending) & ~header_far;
-  assign line_taken = line_ready & (|line_pending) & ~line_far;
-  assign response_taken = response_ready & (|response_pending) & ~response_far;
+  // A slice gets its request credit back for a MemRd only once the band has
+  // taken the header. If it came back when the header entered the output
+  // register, two MemRds of one slice could reach the link a few cycles
+  // apart. Their DRSs would then come faster than the slice's DRS credits
+  // return, and a DRS that waits for a credit stalls the whole DRS channel.
+  logic [LOCAL-1:0] header_owner;
+
+  always_ff @(posedge core_clk) begin
+    if (header_load) begin
+      header_owner <= header_grant;
+    end
+  end
+
+  assign header_sent = header_owner & {LOCAL{header_valid & header_ready}};
+
+  // selected words; a write completion carries no data
+  logic [ENTRY_BITS-1:0]     header_entry_next;
+  logic [ADDR_BITS-1:0]      header_addr_next;
+  logic [ENTRY_BITS-1:0]     line_entry_next;
+  logic [ADDR_BITS-1:0]      line_addr_next;
+  logic [LINE_BITS-1:0]      line_data_next;
+  logic [LINE_BYTES-1:0]     line_be_next;
+  logic [FABRIC_ID_BITS-1:0] response_id_next;
+  logic                      response_write_next;
+  logic                      response_error_next;
+  logic [LINE_BITS-1:0]      response_data_next;
 
   always_comb begin
-    header_slice = header_far ? header_far_slice : slice_of_grant(header_grant);
-    header_entry = {ENTRY_BITS{header_far}} & header_far_entry;
-    header_addr = {ADDR_BITS{header_far}} & header_far_addr;
-    line_slice = line_far ? line_far_slice : slice_of_grant(line_grant);
-    line_entry = {ENTRY_BITS{line_far}} & line_far_entry;
-    line_addr = {ADDR_BITS{line_far}} & line_far_addr;
-    line_data = {LINE_BITS{line_far}} & line_far_data;
-    line_be = {LINE_BYTES{line_far}} & line_far_be;
-    response_id = {FABRIC_ID_BITS{response_far}} & response_far_id;
-    response_write = response_far & response_far_write;
-    response_error = response_far & response_far_error;
-    response_data = {LINE_BITS{response_far}} & response_far_data;
+    header_entry_next = '0;
+    header_addr_next = '0;
+    line_entry_next = '0;
+    line_addr_next = '0;
+    line_data_next = '0;
+    line_be_next = '0;
+    response_id_next = '0;
+    response_write_next = 1'b0;
+    response_error_next = 1'b0;
+    response_data_next = '0;
     for (int index = 0; index < LOCAL; index++) begin
-      header_entry = header_entry | ({ENTRY_BITS{header_select[index]}} & item_entry[index]);
-      header_addr = header_addr | ({ADDR_BITS{header_select[index]}} & item_addr[index]);
-      line_entry = line_entry | ({ENTRY_BITS{line_select[index]}} & item_entry[index]);
-      line_addr = line_addr | ({ADDR_BITS{line_select[index]}} & item_addr[index]);
-      line_data = line_data | ({LINE_BITS{line_select[index]}} & {item_high_data[index], item_low_data[index]});
-      line_be = line_be | ({LINE_BYTES{line_select[index]}} & {item_high_be[index], item_low_be[index]});
-      response_id = response_id | ({FABRIC_ID_BITS{response_select[index]}} & answer_id[index]);
-      response_write = response_write | (response_select[index] & answer_write[index]);
-      response_error = response_error | (response_select[index] & answer_error[index]);
-      // a write completion carries no data
-      response_data = response_data | ({LINE_BITS{response_select[index] & ~answer_write[index]}} & {answer_high_data[index], answer_low_data[index]});
+      header_entry_next = header_entry_next | ({ENTRY_BITS{header_grant[index]}} & item_entry[index]);
+      header_addr_next = header_addr_next | ({ADDR_BITS{header_grant[index]}} & item_addr[index]);
+      line_entry_next = line_entry_next | ({ENTRY_BITS{line_grant[index]}} & item_entry[index]);
+      line_addr_next = line_addr_next | ({ADDR_BITS{line_grant[index]}} & item_addr[index]);
+      line_data_next = line_data_next | ({LINE_BITS{line_grant[index]}} & {item_high_data[index], item_low_data[index]});
+      line_be_next = line_be_next | ({LINE_BYTES{line_grant[index]}} & {item_high_be[index], item_low_be[index]});
+      response_id_next = response_id_next | ({FABRIC_ID_BITS{response_grant[index]}} & answer_id[index]);
+      response_write_next = response_write_next | (response_grant[index] & answer_write[index]);
+      response_error_next = response_error_next | (response_grant[index] & answer_error[index]);
+      response_data_next = response_data_next | ({LINE_BITS{response_grant[index] & ~answer_write[index]}} & {answer_high_data[index], answer_low_data[index]});
     end
   end
+
+  // Words of the output registers, inverted for the QN-only flops as above.
+  // Each register's clock runs only when it loads.
+  localparam int HEADER_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS;
+  localparam int LINE_WORD_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS + LINE_BITS + LINE_BYTES;
+  localparam int RESPONSE_BITS = FABRIC_ID_BITS + 2 + LINE_BITS;
+
+  logic                      header_word_clk;
+  logic                      line_word_clk;
+  logic                      response_word_clk;
+  logic [HEADER_BITS-1:0]    header_word_n;
+  logic [LINE_WORD_BITS-1:0] line_word_n;
+  logic [RESPONSE_BITS-1:0]  response_word_n;
+
+  hmb_clock_gate u_header_word_gate (
+    .clk         (core_clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_word_clk)
+  );
+
+  hmb_clock_gate u_line_word_gate (
+    .clk         (core_clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_word_clk)
+  );
+
+  hmb_clock_gate u_response_word_gate (
+    .clk         (core_clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_word_clk)
+  );
+
+  always_ff @(posedge header_word_clk) begin
+    header_word_n <= ~{slice_of_grant(header_grant), header_entry_next, header_addr_next};
+  end
+
+  always_ff @(posedge line_word_clk) begin
+    line_word_n <= ~{slice_of_grant(line_grant), line_entry_next, line_addr_next, line_data_next, line_be_next};
+  end
+
+  always_ff @(posedge response_word_clk) begin
+    response_word_n <= ~{response_id_next, response_write_next, response_error_next, response_data_next};
+  end
+
+  assign {header_slice, header_entry, header_addr} = ~header_word_n;
+  assign {line_slice, line_entry, line_addr, line_data, line_be} = ~line_word_n;
+  assign {response_id, response_write, response_error, response_data} = ~response_word_n;
 
 endmodule

@@ -80,19 +80,22 @@ module hmb_top
   output logic [1:0]            ring_out_status
 );
 
-  // resets and generation
+  // Resets and generation. The band units and the relays take the core
+  // reset from the synchronizer and register it themselves.
+  logic                       core_synced_n;
   logic                       core_reset_n;
   logic                       ring_reset_n;
   logic [GENERATION_BITS-1:0] generation;
 
   hmb_reset_ctrl u_reset_ctrl (
-    .core_clk     (core_clk),
-    .ring_clk     (ring_clk),
-    .core_rst_n   (core_rst_n),
-    .ring_rst_n   (ring_rst_n),
-    .core_reset_n (core_reset_n),
-    .ring_reset_n (ring_reset_n),
-    .generation   (generation)
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .core_synced_n (core_synced_n),
+    .core_reset_n  (core_reset_n),
+    .ring_reset_n  (ring_reset_n),
+    .generation    (generation)
   );
 
   // slice ports, indexed by slice
@@ -222,52 +225,56 @@ module hmb_top
   logic north_link_request;
   logic north_link_token;
 
-  // Offers between the relays. The north relay offers M2S items to the south
-  // relay, which feeds the link egress, and the south relay offers fabric
-  // responses to the north relay, which feeds the fabric egress.
+  // output registers of the relays, toward the band ports
   logic                      north_header_valid;
+  logic                      north_header_more;
   logic [SLICE_BITS-1:0]     north_header_slice;
   logic [ENTRY_BITS-1:0]     north_header_entry;
   logic [ADDR_BITS-1:0]      north_header_addr;
   logic                      north_header_ready;
-  logic                      header_valid;
-  logic                      header_ready;
-  logic [SLICE_BITS-1:0]     header_slice;
-  logic [ENTRY_BITS-1:0]     header_entry;
-  logic [ADDR_BITS-1:0]      header_addr;
-
   logic                      north_line_valid;
+  logic                      north_line_more;
   logic [SLICE_BITS-1:0]     north_line_slice;
   logic [ENTRY_BITS-1:0]     north_line_entry;
   logic [ADDR_BITS-1:0]      north_line_addr;
   logic [LINE_BITS-1:0]      north_line_data;
   logic [LINE_BYTES-1:0]     north_line_be;
   logic                      north_line_ready;
-  logic                      line_valid;
-  logic                      line_ready;
-  logic [SLICE_BITS-1:0]     line_slice;
-  logic [ENTRY_BITS-1:0]     line_entry;
-  logic [ADDR_BITS-1:0]      line_addr;
-  logic [LINE_BITS-1:0]      line_data;
-  logic [LINE_BYTES-1:0]     line_be;
+  logic                      north_response_valid;
+  logic                      north_response_more;
+  logic [FABRIC_ID_BITS-1:0] north_response_id;
+  logic                      north_response_write;
+  logic                      north_response_error;
+  logic [LINE_BITS-1:0]      north_response_data;
+  logic                      north_response_ready;
 
+  logic                      south_header_valid;
+  logic                      south_header_more;
+  logic [SLICE_BITS-1:0]     south_header_slice;
+  logic [ENTRY_BITS-1:0]     south_header_entry;
+  logic [ADDR_BITS-1:0]      south_header_addr;
+  logic                      south_header_ready;
+  logic                      south_line_valid;
+  logic                      south_line_more;
+  logic [SLICE_BITS-1:0]     south_line_slice;
+  logic [ENTRY_BITS-1:0]     south_line_entry;
+  logic [ADDR_BITS-1:0]      south_line_addr;
+  logic [LINE_BITS-1:0]      south_line_data;
+  logic [LINE_BYTES-1:0]     south_line_be;
+  logic                      south_line_ready;
   logic                      south_response_valid;
+  logic                      south_response_more;
   logic [FABRIC_ID_BITS-1:0] south_response_id;
   logic                      south_response_write;
   logic                      south_response_error;
   logic [LINE_BITS-1:0]      south_response_data;
   logic                      south_response_ready;
-  logic                      response_valid;
-  logic                      response_ready;
-  logic [FABRIC_ID_BITS-1:0] response_id;
-  logic                      response_write;
-  logic                      response_error;
-  logic [LINE_BITS-1:0]      response_data;
 
   // north band
   hmb_fab_ingress u_fab_ingress (
     .core_clk      (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_synced_n),
+    .scan_en       (scan_en),
     .fab_req_valid (fab_req_valid),
     .fab_req_ready (fab_req_ready),
     .fab_req_write (fab_req_write),
@@ -292,14 +299,22 @@ module hmb_top
 
   hmb_fab_egress u_fab_egress (
     .core_clk      (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_synced_n),
     .scan_en       (scan_en),
-    .line_valid    (response_valid),
-    .line_ready    (response_ready),
-    .line_id       (response_id),
-    .line_write    (response_write),
-    .line_error    (response_error),
-    .line_data     (response_data),
+    .near_valid    (north_response_valid),
+    .near_more     (north_response_more),
+    .near_id       (north_response_id),
+    .near_write    (north_response_write),
+    .near_error    (north_response_error),
+    .near_data     (north_response_data),
+    .near_ready    (north_response_ready),
+    .far_valid     (south_response_valid),
+    .far_more      (south_response_more),
+    .far_id        (south_response_id),
+    .far_write     (south_response_write),
+    .far_error     (south_response_error),
+    .far_data      (south_response_data),
+    .far_ready     (south_response_ready),
     .fab_rsp_valid (fab_rsp_valid),
     .fab_rsp_ready (fab_rsp_ready),
     .fab_rsp_id    (fab_rsp_id),
@@ -314,7 +329,7 @@ module hmb_top
     .NORTH       (1'b1)
   ) u_relay_rows_1_2 (
     .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_synced_n),
     .scan_en             (scan_en),
     .req_in_valid        (steer_valid),
     .req_in_write        (steer_write),
@@ -381,41 +396,26 @@ module hmb_top
     .link_request_out    (north_link_request),
     .link_token_out      (north_link_token),
     .header_valid        (north_header_valid),
+    .header_more         (north_header_more),
     .header_slice        (north_header_slice),
     .header_entry        (north_header_entry),
     .header_addr         (north_header_addr),
     .header_ready        (north_header_ready),
     .line_valid          (north_line_valid),
+    .line_more           (north_line_more),
     .line_slice          (north_line_slice),
     .line_entry          (north_line_entry),
     .line_addr           (north_line_addr),
     .line_data           (north_line_data),
     .line_be             (north_line_be),
     .line_ready          (north_line_ready),
-    .response_valid      (response_valid),
-    .response_id         (response_id),
-    .response_write      (response_write),
-    .response_error      (response_error),
-    .response_data       (response_data),
-    .response_ready      (response_ready),
-    .header_far_valid    (1'b0),
-    .header_far_slice    ('0),
-    .header_far_entry    ('0),
-    .header_far_addr     ('0),
-    .line_far_valid      (1'b0),
-    .line_far_slice      ('0),
-    .line_far_entry      ('0),
-    .line_far_addr       ('0),
-    .line_far_data       ('0),
-    .line_far_be         ('0),
-    .response_far_valid  (south_response_valid),
-    .response_far_id     (south_response_id),
-    .response_far_write  (south_response_write),
-    .response_far_error  (south_response_error),
-    .response_far_data   (south_response_data),
-    .header_far_ready    (),
-    .line_far_ready      (),
-    .response_far_ready  (south_response_ready),
+    .response_valid      (north_response_valid),
+    .response_more       (north_response_more),
+    .response_id         (north_response_id),
+    .response_write      (north_response_write),
+    .response_error      (north_response_error),
+    .response_data       (north_response_data),
+    .response_ready      (north_response_ready),
     .t2s_req_valid       (t2s_req_valid[3:0]),
     .t2s_req_write       (north_req_write),
     .t2s_req_id          (north_req_id),
@@ -461,7 +461,7 @@ module hmb_top
     .NORTH       (1'b0)
   ) u_relay_rows_3_4 (
     .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_synced_n),
     .scan_en             (scan_en),
     .req_in_valid        (spine_req_valid),
     .req_in_write        (spine_req_write),
@@ -527,42 +527,27 @@ module hmb_top
     .link_token_in       (link_owner_token),
     .link_request_out    (south_link_request),
     .link_token_out      (south_link_token),
-    .header_valid        (header_valid),
-    .header_slice        (header_slice),
-    .header_entry        (header_entry),
-    .header_addr         (header_addr),
-    .header_ready        (header_ready),
-    .line_valid          (line_valid),
-    .line_slice          (line_slice),
-    .line_entry          (line_entry),
-    .line_addr           (line_addr),
-    .line_data           (line_data),
-    .line_be             (line_be),
-    .line_ready          (line_ready),
+    .header_valid        (south_header_valid),
+    .header_more         (south_header_more),
+    .header_slice        (south_header_slice),
+    .header_entry        (south_header_entry),
+    .header_addr         (south_header_addr),
+    .header_ready        (south_header_ready),
+    .line_valid          (south_line_valid),
+    .line_more           (south_line_more),
+    .line_slice          (south_line_slice),
+    .line_entry          (south_line_entry),
+    .line_addr           (south_line_addr),
+    .line_data           (south_line_data),
+    .line_be             (south_line_be),
+    .line_ready          (south_line_ready),
     .response_valid      (south_response_valid),
+    .response_more       (south_response_more),
     .response_id         (south_response_id),
     .response_write      (south_response_write),
     .response_error      (south_response_error),
     .response_data       (south_response_data),
     .response_ready      (south_response_ready),
-    .header_far_valid    (north_header_valid),
-    .header_far_slice    (north_header_slice),
-    .header_far_entry    (north_header_entry),
-    .header_far_addr     (north_header_addr),
-    .line_far_valid      (north_line_valid),
-    .line_far_slice      (north_line_slice),
-    .line_far_entry      (north_line_entry),
-    .line_far_addr       (north_line_addr),
-    .line_far_data       (north_line_data),
-    .line_far_be         (north_line_be),
-    .response_far_valid  (1'b0),
-    .response_far_id     ('0),
-    .response_far_write  (1'b0),
-    .response_far_error  (1'b0),
-    .response_far_data   ('0),
-    .header_far_ready    (north_header_ready),
-    .line_far_ready      (north_line_ready),
-    .response_far_ready  (),
     .t2s_req_valid       (t2s_req_valid[7:4]),
     .t2s_req_write       (south_req_write),
     .t2s_req_id          (south_req_id),
@@ -604,39 +589,56 @@ module hmb_top
 
   // south band
   hmb_link_egress u_link_egress (
-    .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
-    .generation     (generation),
-    .header_valid   (header_valid),
-    .header_ready   (header_ready),
-    .header_slice   (header_slice),
-    .header_entry   (header_entry),
-    .header_addr    (header_addr),
-    .line_valid     (line_valid),
-    .line_ready     (line_ready),
-    .line_slice     (line_slice),
-    .line_entry     (line_entry),
-    .line_addr      (line_addr),
-    .line_data      (line_data),
-    .line_be        (line_be),
-    .m2s_req_valid  (m2s_req_valid),
-    .m2s_req_ready  (m2s_req_ready),
-    .m2s_req_opcode (m2s_req_opcode),
-    .m2s_req_tag    (m2s_req_tag),
-    .m2s_req_addr   (m2s_req_addr),
-    .m2s_rwd_valid  (m2s_rwd_valid),
-    .m2s_rwd_ready  (m2s_rwd_ready),
-    .m2s_rwd_opcode (m2s_rwd_opcode),
-    .m2s_rwd_tag    (m2s_rwd_tag),
-    .m2s_rwd_addr   (m2s_rwd_addr),
-    .m2s_rwd_data   (m2s_rwd_data),
-    .m2s_rwd_be     (m2s_rwd_be)
+    .core_clk           (core_clk),
+    .rst_n              (core_synced_n),
+    .scan_en            (scan_en),
+    .generation         (generation),
+    .near_header_valid  (south_header_valid),
+    .near_header_more   (south_header_more),
+    .near_header_slice  (south_header_slice),
+    .near_header_entry  (south_header_entry),
+    .near_header_addr   (south_header_addr),
+    .near_header_ready  (south_header_ready),
+    .near_line_valid    (south_line_valid),
+    .near_line_more     (south_line_more),
+    .near_line_slice    (south_line_slice),
+    .near_line_entry    (south_line_entry),
+    .near_line_addr     (south_line_addr),
+    .near_line_data     (south_line_data),
+    .near_line_be       (south_line_be),
+    .near_line_ready    (south_line_ready),
+    .far_header_valid   (north_header_valid),
+    .far_header_more    (north_header_more),
+    .far_header_slice   (north_header_slice),
+    .far_header_entry   (north_header_entry),
+    .far_header_addr    (north_header_addr),
+    .far_header_ready   (north_header_ready),
+    .far_line_valid     (north_line_valid),
+    .far_line_more      (north_line_more),
+    .far_line_slice     (north_line_slice),
+    .far_line_entry     (north_line_entry),
+    .far_line_addr      (north_line_addr),
+    .far_line_data      (north_line_data),
+    .far_line_be        (north_line_be),
+    .far_line_ready     (north_line_ready),
+    .m2s_req_valid      (m2s_req_valid),
+    .m2s_req_ready      (m2s_req_ready),
+    .m2s_req_opcode     (m2s_req_opcode),
+    .m2s_req_tag        (m2s_req_tag),
+    .m2s_req_addr       (m2s_req_addr),
+    .m2s_rwd_valid      (m2s_rwd_valid),
+    .m2s_rwd_ready      (m2s_rwd_ready),
+    .m2s_rwd_opcode     (m2s_rwd_opcode),
+    .m2s_rwd_tag        (m2s_rwd_tag),
+    .m2s_rwd_addr       (m2s_rwd_addr),
+    .m2s_rwd_data       (m2s_rwd_data),
+    .m2s_rwd_be         (m2s_rwd_be)
   );
 
   hmb_link_ingress u_link_ingress (
     .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (core_synced_n),
+    .scan_en        (scan_en),
     .s2m_ndr_valid  (s2m_ndr_valid),
     .s2m_ndr_ready  (s2m_ndr_ready),
     .s2m_ndr_opcode (s2m_ndr_opcode),
@@ -670,7 +672,7 @@ module hmb_top
 
   hmb_bisnp u_bisnp (
     .core_clk         (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_synced_n),
     .scan_en          (scan_en),
     .s2m_bisnp_valid  (s2m_bisnp_valid),
     .s2m_bisnp_ready  (s2m_bisnp_ready),

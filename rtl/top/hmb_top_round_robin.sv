@@ -1,35 +1,53 @@
-// Round-robin grant for the top's arbiters, pointer moved past each taken grant
+// Round-robin grant held in a register, decided a cycle early from the next cycle's requests
 module hmb_top_round_robin #(
   parameter int WIDTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [WIDTH-1:0] request,
+  input  logic [WIDTH-1:0] request_hold,
+  input  logic [WIDTH-1:0] request_advance,
   input  logic             advance,
   output logic [WIDTH-1:0] grant
 );
 
-  // one-hot position with the highest priority
-  logic [WIDTH-1:0] pointer;
-  logic [WIDTH-1:0] at_or_above;
-  logic [WIDTH-1:0] upper;
-
-  assign at_or_above = ~(pointer - 1'b1);
-  assign upper = request & at_or_above;
-
-  always_comb begin
-    if (|upper) begin
-      grant = upper & (~upper + 1'b1);
-    end else begin
-      grant = request & (~request + 1'b1);
+  // first request at or above the pointer, else the first request
+  function automatic logic [WIDTH-1:0] first_from(input logic [WIDTH-1:0] pointer, input logic [WIDTH-1:0] request);
+    logic [WIDTH-1:0] upper_first;
+    logic [WIDTH-1:0] request_first;
+    logic             at_or_above;
+    logic             upper_seen;
+    logic             request_seen;
+    at_or_above = 1'b0;
+    upper_seen = 1'b0;
+    request_seen = 1'b0;
+    for (int index = 0; index < WIDTH; index++) begin
+      at_or_above = at_or_above | pointer[index];
+      upper_first[index] = request[index] & at_or_above & ~upper_seen;
+      request_first[index] = request[index] & ~request_seen;
+      upper_seen = upper_seen | (request[index] & at_or_above);
+      request_seen = request_seen | request[index];
     end
-  end
+    return upper_seen ? upper_first : request_first;
+  endfunction
+
+  // The grant comes straight from a flop, because in the relays it selects
+  // words of up to 640 bits. Both candidates for the next grant are formed
+  // before it is known whether this one is taken, because that news comes
+  // from a band register on the far side of the spine.
+  logic [WIDTH-1:0] pointer;
+  logic [WIDTH-1:0] pointer_advanced;
+
+  assign pointer_advanced = {grant[WIDTH-2:0], grant[WIDTH-1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= WIDTH'(1);
+      grant <= '0;
     end else if (advance) begin
-      pointer <= {grant[WIDTH-2:0], grant[WIDTH-1]};
+      pointer <= pointer_advanced;
+      grant <= first_from(pointer_advanced, request_advance);
+    end else begin
+      grant <= first_from(pointer, request_hold);
     end
   end
 
