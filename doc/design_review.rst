@@ -90,9 +90,10 @@ covers it.
        between rows 3 and 4 crosses about 3,350 signals against 2,953 usable
        M7 tracks.
      - high
-     - Four shared line buses pass the relays, and the slice buses end at
-       their relay. The plan keeps a track table per cut on M3, M5 and M7 at
-       no more than 70% use.
+     - Fabric requests and DRS lines pass both relays on shared line buses,
+       each relay sends its own M2S and fabric response lines to the bands,
+       and the slice buses end at their relay. The plan keeps a track table
+       per cut on M3, M5 and M7 at no more than 70% use.
      - top placement run
    * - 10
      - A slice outline sized at 54% from the synthesized cells comes out near

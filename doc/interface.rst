@@ -189,7 +189,9 @@ sent as MemWrPtl with no byte enabled.
 
 The bridge accepts one request per cycle. ``fab_req_ready`` falls when the slice
 that owns the next line has no room, so one busy slice can hold up requests to
-the others.
+the others. It can also fall for a while behind an accepted write while read
+data from the link are being delivered to the slices, because write data and
+read data take turns on their way into the slices.
 
 Requests to one line
 --------------------
@@ -239,7 +241,9 @@ before the read, or the device's value where there was none.
    * - requests to different lines
      - order free, both at the device and on ``fab_rsp``
    * - responses of different slices at ``fab_rsp``
-     - order free; arbitration is round robin over the slices
+     - order free; slices 0 to 3 and slices 4 to 7 are each served in round
+       robin, and the port alternates between the two groups while both have
+       responses waiting
 
 BISnp
 -----

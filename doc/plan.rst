@@ -32,23 +32,26 @@ Units
    * - ``hmb_fab_ingress``
      - north band
      - fabric request port register, address hash, steering by request credit
+       and, for writes, by the beat token
    * - ``hmb_fab_egress``
-     - north band, relays
-     - line assembly from slice beats (at the relays) and arbitration onto
-       ``fab_rsp_``
+     - north band
+     - ``fab_rsp_`` port register, taking fabric responses from both relays
    * - ``hmb_link_egress``
-     - south band, relays
-     - RwD line assembly (at the relays) and arbitration onto M2S Req and M2S
-       RwD
+     - south band
+     - M2S Req and M2S RwD port registers, taking headers and write lines
+       from both relays, link tag and write opcode
    * - ``hmb_link_ingress``
      - south band
-     - generation check, routing of S2M NDR and DRS to slices by tag
+     - generation check, routing of S2M NDR and DRS to slices by tag, DRS
+       steering by response credit and the beat token
    * - ``hmb_bisnp``
      - south band
      - snoop broadcast, gather of slice results, BIRsp arbitration
    * - ``hmb_spine_relay``
      - spine, two instances
-     - one register stage for a pair of slice rows on every spine bus
+     - one register stage for a pair of slice rows on every spine bus, beat
+       split, line assembly and the relay's own output registers toward the
+       bands
    * - ``hmb_ring_stop``
      - spine, mid-height
      - ring node of the top
@@ -97,37 +100,39 @@ header into the slice on ``t2s_req_``.
 The slice allocates a pending entry from its tag pool, say entry 17, and
 compares the line with the chain tails. With nothing else pending for the line,
 the entry is a head and is issued on the next edge as a MemRd header on
-``s2t_req_``. Relay 1-2 puts the header on the M2S Req header bus, relay 3-4
-passes it on, and the link arbiter in the south band sends it. On the way out
-the top adds the slice and the generation to the entry index, which makes the
-tag ``{generation[6:0], slice[2:0], entry[5:0]}``. In generation 3 this read
-goes out with tag 0x0691.
+``s2t_req_``. Relay 1-2 keeps the header in its slot for slice 2, then moves it
+into its own M2S Req header register, which drives a bus straight to the M2S
+Req port register in the south band. On the way out the top adds the slice and
+the generation to the entry index, which makes the tag ``{generation[6:0],
+slice[2:0], entry[5:0]}``. In generation 3 this read goes out with tag 0x0691.
 
 The DRS comes back with the same tag. The south band checks the generation,
 strips it with the slice number, and sends the header with entry 17 and the
-line northward on the DRS bus. Relay 1-2 splits the line into two response
-beats for slice 2. The slice retires entry 17, releases the next entry of the
-chain if there is one, and returns the data as a read response of two beats.
-Relay 1-2 assembles them into a line on the fabric response bus, and the north
-band sends it on ``fab_rsp_``.
+line northward on the DRS bus. Relay 3-4 passes it on, and relay 1-2 splits the
+line into two response beats for slice 2. The slice retires entry 17, releases
+the next entry of the chain if there is one, and returns the data as a read
+response of two beats. Relay 1-2 assembles them into a line in its fabric
+response register, and the ``fab_rsp_`` port register in the north band takes
+it from there.
 
 Write
 ~~~~~
 
 A write reaches its slice the same way, with its data and byte enables on the
-request bus and two request beats on ``t2s_dat_``. The slice takes a line of
-the write-merge buffer from the free list of the buffer and stores the line
-index in the entry. It writes the valid row of the line whole from the byte
-enables, then writes each beat into the four data macros under those enables.
-As soon as the data are in the buffer the slice sends the write completion,
-which makes the write posted.
+request bus and two request beats on ``t2s_dat_``, but the steer sends it only
+while it holds the beat token (see Spine). The slice takes a line of the
+write-merge buffer from the free list of the buffer and stores the line index
+in the entry. It writes the valid row of the line whole from the byte enables,
+then writes each beat into the four data macros under those enables. As soon as
+the data are in the buffer the slice sends the write completion, which makes
+the write posted.
 
 The entry is issued when it heads its chain and the merge-pending bit of its
 line is clear. The drain reads the two data rows and then the valid row, and
 sends the header with two request beats that carry the byte valids. The line is
-freed once it has drained. The relay assembles the two beats onto the RwD bus,
-and the south band sends MemWr when all 64 valids are set and MemWrPtl
-otherwise. The NDR Cmp retires the entry and releases its successor.
+freed once it has drained. The relay assembles the two beats into a line in its
+RwD register, and the south band sends MemWr when all 64 valids are set and
+MemWrPtl otherwise. The NDR Cmp retires the entry and releases its successor.
 
 Merging needs no read-modify-write. Data are written under the byte enables,
 and valid bits are set by a masked write of ones, because the macros have a
@@ -160,8 +165,10 @@ BISnp
 ~~~~~
 
 The south band takes a BISnp into its port register and broadcasts it northward
-on the snoop bus. Both relays pass it to their four slices, and each slice
-compares the line with the address of each of its pending entries in one cycle.
+on the snoop bus. Relay 1-2 passes it to its four slices, and relay 3-4 holds
+it one cycle longer before passing it to its own, so that all eight slices
+see it in the same cycle. Each slice compares the line with the address of
+each of its pending entries in one cycle.
 An entry that an S2M response in the input register of the slice retires in the
 same cycle does not count. Each slice answers with a result two cycles after
 the snoop reached its pins.
@@ -184,10 +191,10 @@ the snoop reached its pins.
      - the line already holds a BITag
      - at once, and counted
 
-Only the slice that owns the line can hold a snoop. Each relay combines the
-results of its four slices, and the south band combines the two relays'
-results. If no slice holds the snoop, the BIRspI (opcode 0) goes out with the
-BITag that the south band kept from the snoop. A held BITag comes back on
+Only the slice that owns the line can hold a snoop. The relays carry one held
+bit per slice south to the band, which answers at once unless one of the eight
+bits is set. If no slice holds the snoop, the BIRspI (opcode 0) goes out with
+the BITag that the south band kept from the snoop. A held BITag comes back on
 ``s2t_snp_release`` when its entry retires. The entry stays allocated until
 that release has been sent, because the release waits for a credit and the
 entry is the only place that keeps the BITag.
@@ -218,13 +225,18 @@ rows 3 and 4 and serves slices 4 to 7. A relay per row would put four register
 stages on the longest way in each direction and break both latency bounds
 (finding 13 of the Chixoy-HMB design review).
 
-The 256-bit buses of each slice end at its relay. The bands and the relays talk
-over shared buses that carry a whole line per cycle. A relay takes the lines
-for its four slices off a northward or southward bus and splits each into two
-beats. In the other direction it assembles the two beats of a slice into a line
-and inserts it onto the shared bus.
+The 256-bit buses of each slice end at its relay, and every spine bus leaves a
+relay from a register. Two shared buses carry a whole line per cycle through
+both relays: fabric requests southward from the north band, and DRS lines
+northward from the south band. Each relay takes the lines for its four slices off them
+and splits each into two beats. In the other direction a relay collects the
+output of its four slices in three output registers of its own, for M2S Req
+headers, RwD lines and fabric responses. These drive their buses straight to
+the port registers in the bands, so the output buses of relay 1-2 run past
+relay 3-4 to the south band, and those of relay 3-4 past relay 1-2 to the
+north band.
 
-.. list-table:: Shared spine buses
+.. list-table:: Spine buses
    :header-rows: 1
    :widths: 18 10 40 10 22
 
@@ -235,63 +247,143 @@ and inserts it onto the shared bus.
      - runs
    * - request
      - south
-     - valid, slice, write, id, addr, data, be
-     - 639
-     - north band to relay 3-4
-   * - fabric response
-     - north
-     - valid, write, id, error, data
-     - 527
-     - relay 3-4 to north band
+     - valid, slice, write, id, addr, data, be, delay
+     - 640
+     - north band to relay 1-2 to relay 3-4
    * - DRS
      - north
-     - valid, slice, entry, opcode, poison, data
-     - 526
-     - south band to relay 1-2
-   * - RwD
-     - south
-     - valid, slice, entry, addr, data, be
-     - 632
-     - relay 1-2 to south band
-   * - M2S Req header
-     - south
-     - valid, slice, entry, addr
-     - 56
-     - relay 1-2 to south band
+     - valid, slice, entry, opcode, poison, delay, data
+     - 527
+     - south band to relay 3-4 to relay 1-2
    * - NDR
      - north
      - valid, slice, entry, opcode
      - 13
-     - south band to relay 1-2
+     - south band to relay 3-4 to relay 1-2
    * - snoop
      - north
      - valid, bitag, addr
      - 59
-     - south band to relay 1-2
-   * - snoop result
+     - south band to relay 3-4 to relay 1-2
+   * - M2S Req header, one per relay
      - south
-     - valid, held, error
-     - 3
-     - relay 1-2 to south band
-   * - snoop release
+     - valid, more, slice, entry, addr, and ready back
+     - 58
+     - each relay to the south band
+   * - RwD, one per relay
      - south
-     - valid, bitag
-     - 13
-     - relay 1-2 to south band
+     - valid, more, slice, entry, addr, data, be, and ready back
+     - 634
+     - each relay to the south band
+   * - fabric response, one per relay
+     - north
+     - valid, more, id, write, error, data, and ready back
+     - 529
+     - each relay to the north band
+   * - held
+     - south
+     - one bit per slice
+     - 4, then 8
+     - relay 1-2 to relay 3-4 to south band
+   * - release
+     - south
+     - valid and BITag per slice
+     - 52, then 104
+     - relay 1-2 to relay 3-4 to south band
+   * - request credits
+     - north
+     - one per slice
+     - 4, then 8
+     - relay 3-4 to relay 1-2 to north band
+   * - response credits
+     - south
+     - one per slice
+     - 4, then 8
+     - relay 1-2 to relay 3-4 to south band
+   * - release credits
+     - north
+     - one per slice
+     - 8, then 4
+     - south band to relay 3-4 to relay 1-2
+   * - beat token
+     - both
+     - request and token of each holder
+     - 4
+     - north band to both relays to south band
 
-The RwD and fabric response buses start at one relay and pass the other. The
-downstream relay inserts into free slots. While it has a line waiting it asks
-the upstream relay to leave every other slot free. This keeps either pair of
-rows from starving the other. The fabric response bus carries write completions
-as well as read lines, because ``fab_rsp_`` takes one response per cycle of
+Wide registers in the relays and bands hold their words inverted, because the
+ASAP7 scan flops have only a QN output. A bus or a slice pin then takes QN
+directly, with no inverter on each bit. The line halves, output registers and
+port registers load through ``hmb_clock_gate`` rather than through hold muxes.
+
+Into the slices
+~~~~~~~~~~~~~~~
+
+Each relay has a single line register that serves both the request bus and the
+DRS bus, so only one of them may carry data at a time. A beat token decides
+which. The steer in the north band and the link ingress in the south band each
+hold one side of it (``hmb_beat_owner``), and the request for the token and the
+token itself pass both relays, one register per relay. The holder hands the
+token over when the other side asks and it has nothing it can send, or once it
+has sent for a fixed number of cycles while asked (32 for the steer and 256 for
+the link ingress, which favours read data). Each relay follows the token in a
+register of its own, so the select of its line register comes from a local
+flop. A change of holder leaves the data path idle for about seven cycles,
+while the request and the token each cross both relays. Read requests and NDRs
+carry no data and never wait for the token.
+
+Two lane registers per relay, one per slice column, drive the ``t2s_dat_``
+ports, so the two slices of a column share one beat path. The first beat of a
+line is loaded into its lane register from the bus on the edge that loads the
+line register, and the second beat one cycle later from the line register. The
+first beat therefore reaches the slice together with the header. A line that
+follows the previous line of its lane by one cycle is sent with the delay bit
+set, and its beats use the lane one cycle later. The steer and the link
+ingress keep a count of the booked cycles of each of the four lanes and hold a
+line while its lane is booked for the next two cycles. A lane then carries one
+line every two cycles, and lines to the two slices of a column are spaced like
+lines to one slice.
+
+Flow control into the slices is by credit. The steer holds the request credits
+of all eight slices and the link ingress their DRS credits, so the request and
+DRS buses never stall and need no ready between the relays. Credit returns
+from the slices, held bits and releases cross each relay through a register.
+The relay drives every ``t2s_`` pin straight from a register, except that
+``t2s_rsp_`` selects between the DRS and NDR header registers, which the link
+ingress never sends to one slice in the same cycle.
+
+Out of the slices
+~~~~~~~~~~~~~~~~~
+
+For each of its slices a relay keeps one M2S item (a MemRd header, or a write
+line assembled from its two beats) and one fabric response (a write completion,
+or a read line assembled from its two beats). A round-robin arbiter for each
+output register chooses among the four slices. Its grant is a register,
+decided a cycle early, because it selects words of up to 631 bits. An output
+register loads when it is empty or when the band takes its word in the same
+cycle, and its valid comes with a "more" bit that tells the band that another
+slice waits behind it. The fabric response bus carries write completions as
+well as read lines, because ``fab_rsp_`` takes one response per cycle of
 either kind.
 
-Flow control is by credit everywhere. Steering in the north band holds the
-request credits of all eight slices, and the link ingress holds their DRS
-credits. The request and DRS buses therefore do not stall. The relays hold the
-top buffers for the output of each slice and return their credits on
-``t2s_credit_``. The south band gives each relay credits for the southward
-buses, and the north band does the same for the fabric response bus.
+Each port register in the bands (``hmb_output_stage``) takes words from both
+relays over valid and ready, with the ready held in a register of the band.
+From the valid and more bits of the two relays it works out which of them will
+hold a word in the next cycle, alternates between them when both will, and
+raises the ready of the one it picks. A word is handed over in a cycle in which
+its valid and ready are both high. A word that arrives while the pins stall
+waits in a skid register, and no ready is raised until the skid register has
+emptied. Every path across the spine therefore starts at a register and ends at
+one after at most the load logic of the receiving side.
+
+The relays return the slices' output credits. A slice gets its request credit
+back on ``t2s_credit_req`` when its write line enters the RwD register, and
+for a MemRd only when the band has taken the header. A DRS that waits for its
+slice's response credit stalls the whole DRS channel, so the MemRds of one
+slice must not reach the link closer together than the slice can take their
+DRSs. The credit for a fabric response comes back on ``t2s_credit_rsp`` when the
+response enters the fabric response register. The south band returns the
+credits for held-snoop releases through both relays.
 
 Latency
 -------
@@ -331,18 +423,19 @@ Latency and throughput.
      - issue into the slice output register
      - ``hmb_slice_egress``
    * - 8
-     - relay 3-4
+     - relay 3-4, the slice's M2S item
      - ``hmb_spine_relay``
    * - 9
-     - link arbiter
-     - ``hmb_link_egress``
+     - relay 3-4, M2S Req header register (round robin over its slices)
+     - ``hmb_spine_relay``
    * - 10
      - output port register, MemRd transferred on ``m2s_req`` at e0 + 10
      - ``hmb_link_egress``
 
-A slice in row 1 or 2 reaches its input register one cycle earlier, but its
-MemRd header then passes both relays on the way south. All slices meet the same
-bound of 10 cycles.
+A slice in row 1 or 2 reaches its input register one cycle earlier, and the
+header register of relay 1-2 drives the south band's port register directly,
+so its MemRd is transferred at e0 + 9. Rows 3 and 4 set the bound of 10
+cycles.
 
 .. list-table:: BISnp to BIRsp, from a slice in row 1
    :header-rows: 1
@@ -379,18 +472,22 @@ bound of 10 cycles.
      - output port register, BIRsp transferred on ``m2s_birsp`` at e0 + 9
      - ``hmb_bisnp``
 
-Because the decision needs the results of all eight slices, relay 3-4 delays
-the results of its slices by two cycles to meet those of relay 1-2. The
-decision is made in cycle 8, at the limit.
+The decision needs the results of all eight slices. Relay 3-4 holds the snoop
+for one more register before its own slices, so all eight check it in cycle 5.
+On the way back the held bits of rows 3 and 4 get one more register in the
+gather, to meet those of rows 1 and 2 that pass relay 3-4. The decision is made
+in cycle 8, at the limit.
 
-Neither path has a spare cycle left. The second relay stage took the cycle that
-was held in reserve, and any further stage on these paths would break a bound.
-Each relay hop must therefore close in one cycle of wire. The hops are 146 um
-from a band to the nearer relay and 272 um between the relays. An OpenSTA
-estimate at SS with the 5% late derate, using the M7 resistance and capacitance
-of the platform and one BUFx12f repeater in the middle channel, gives about 300
-ps from the launching clock to the input of the capturing register for the 272
-um hop.
+Neither path has a spare cycle left for the farthest slices. The second relay
+stage took the cycle that was held in reserve, and any further stage on these
+paths would break a bound. Each hop must therefore close in one cycle of wire.
+The hops are 146 um from a band to the nearer relay, 272 um between the relays,
+and 418 um from a relay's output registers to the far band, with the band's
+ready coming back over the same distance. An OpenSTA estimate at SS with the
+5% late derate, using the M7 resistance and capacitance of the platform and one
+BUFx12f repeater in the middle channel, gives about 300 ps from the launching
+clock to the input of the capturing register for the 272 um hop. The 418 um
+hop has no such estimate, and placed timing of the top decides it.
 
 Pending table size
 ------------------
@@ -413,7 +510,7 @@ inside the bridge come from the latency tables above.
      - rows 1 and 2
      - rows 3 and 4
    * - allocation to MemRd transferred
-     - 6
+     - 5
      - 5
    * - device
      - 250
@@ -425,12 +522,13 @@ inside the bridge come from the latency tables above.
      - 1
      - 1
    * - lifetime
-     - 261
+     - 260
      - 259
 
-A write is held about six cycles longer (267 in rows 1 and 2). Its beats must
-be written before it can issue, the drain takes three macro reads, and the
-relay must collect both beats before the line can leave.
+A write is held seven cycles longer (267 in rows 1 and 2), because it reaches
+M2S RwD 16 cycles after the fabric port takes it, against 9 for a read to the
+same rows. Its beats must be written before it can issue, the drain takes three
+macro reads, and the relay must collect both beats before the line can leave.
 
 .. list-table:: Rate against E, for the longest lifetimes
    :header-rows: 1
@@ -441,7 +539,7 @@ relay must collect both beats before the line can leave.
      - writes, bytes per cycle
    * - 32
      - 256
-     - 62.8
+     - 63.0
      - 61.4
    * - 33
      - 264
@@ -457,16 +555,17 @@ relay must collect both beats before the line can leave.
      - 64
 
 E = 34 is the smallest value that holds the full rate for writes, and it has
-only 2% to spare. We plan E = 36, which leaves 8% over the write lifetime
-(about 20 cycles). That covers slots lost to insertion on the shared buses,
-write beats and DRS beats competing for one slice data bus, and entries kept
-for a held snoop until their release is sent. The index stays six bits wide for
-any E up to 40, and an entry costs about 330 cells (89 register bits and its
-address comparator). Going from 34 to 36 entries costs about 660 cells.
+only 2% to spare. We plan E = 36, which leaves 8% over the write lifetime (21
+cycles). That covers cycles lost to changes of the beat token and to lanes
+shared by two slices, write beats and DRS beats competing for one slice data
+bus, and entries kept for a held snoop until their release is sent. The index
+stays six bits wide for any E up to 40, and an entry costs about 330 cells (89
+register bits and its address comparator). Going from 34 to 36 entries costs
+about 660 cells.
 
-The workload run of the testbench will confirm this choice, together with the
-cell count at the first synthesis. The measured lifetime and rate are not
-available yet and will be entered here from that run.
+The workload run of the testbench confirms the choice. With E = 36 it measures
+the rates below, against the specification's limit of 63 bytes per cycle. It
+does not measure the entry lifetime itself.
 
 .. list-table:: Measured sizing figures
    :header-rows: 1
@@ -475,14 +574,14 @@ available yet and will be entered here from that run.
      - planned
      - measured
    * - read lifetime, cycles
-     - 261
-     - to be filled from the workload run
+     - 260
+     - not measured
    * - ``FIGURE read_bytes_per_cycle``
      - 64
-     - to be filled from the workload run
+     - 64.00
    * - ``FIGURE write_bytes_per_cycle``
      - 64
-     - to be filled from the workload run
+     - 63.78
 
 Slice boundary
 --------------
@@ -1042,6 +1141,9 @@ less ring, scan, clocks and resets), which run along the spine to the relay.
 The worst cuts are therefore at the faces of the relays, not in the middle
 channel. Each count below also includes the ring hops that cross the cut (49
 wires each), 24 scan wires, 3 reset and scan enable wires and 4 clock tracks.
+These counts predate the relays' own output buses to the bands, which add a
+line bus to every cut between a relay and the nearer band, and the tables are
+being redone from the placed netlist.
 
 .. list-table:: Signals per cut
    :header-rows: 1
@@ -1375,22 +1477,24 @@ Cell estimates
    * - level
      - planned cells
      - registers estimated here
-     - measured at the first synthesis
+     - measured at synthesis
    * - slice
      - 25,000
      - 7,300
      - to be filled
    * - top
-     - 16,000
+     - 32,000 (first 16,000)
      - 24,000
-     - to be filled
+     - 40,677, with 20,822 registers
    * - die (eight slices and the top)
      - 216,000
      -
      - to be filled
 
-The measured counts are not available yet and will be entered from the first
-synthesis. The register estimates come from the bus widths in this plan.
+The register estimates come from the bus widths in this plan. The top's
+measured count is from the sign-off size check on its synthesized netlist,
+with buffers and ties left out, and the other counts have not been entered
+yet.
 
 .. list-table:: Slice registers, estimated
    :header-rows: 1
@@ -1411,29 +1515,42 @@ synthesis. The register estimates come from the bus widths in this plan.
    * - total
      - 7,300
 
-.. list-table:: Top registers, estimated
+.. list-table:: Top registers by unit, from synthesis
    :header-rows: 1
    :widths: 75 25
 
-   * - group
+   * - unit
      - registers
-   * - north band port, steering and response registers
-     - 1,800
-   * - south band port, arbiter and gather registers
-     - 2,200
-   * - shared buses at the two relays
-     - 4,900
-   * - slice-side registers at the relays (801 per slice)
-     - 6,400
-   * - beat split and line assembly at the relays (1,088 per slice)
-     - 8,700
+   * - relay 1-2
+     - 7,663
+   * - relay 3-4, with the second snoop register
+     - 7,724
+   * - ``hmb_fab_ingress``, port and steer registers
+     - 1,311
+   * - ``hmb_fab_egress``, port and skid registers
+     - 1,058
+   * - ``hmb_link_egress``, port and skid registers of M2S Req and RwD
+     - 1,385
+   * - ``hmb_link_ingress``, port and route registers
+     - 1,135
+   * - ``hmb_bisnp``
+     - 418
+   * - ring stop, top registers and reset control
+     - 128
    * - total
-     - 24,000
+     - 20,822
 
-The slice estimate fits the planned 25,000 cells. The registers of the top
-alone exceed its planned 16,000 cells, because besides the shared buses each
-relay holds about a line per slice in each direction. We expect the top to
-synthesize at well over 30,000 cells. Its outline is not at risk, because the
-top has about 55,000 um² of area and the width of the spine is set by its
-tracks, but the planned cell count should be corrected from the first
-synthesis.
+Most of a relay's registers hold whole lines. Its slots for the four slices'
+M2S items and fabric responses take 4,640 (1,160 per slice), the line
+register, the two lane registers and the delayed half-line about 1,450, and
+the three output registers 1,212.
+
+The slice estimate fits the planned 25,000 cells. The top was first planned at
+16,000 cells, which its registers alone exceed, and the plan was raised to
+32,000. The specification's size limit for the top is 1.5 times that, 48,000
+cells. The first synthesis gave 51,036 logic cells (run record "Top
+placement"). The top now loads its wide registers through clock gates instead
+of hold muxes and stores them inverted for the QN-only flops, and it
+synthesizes to 40,677 logic cells, although it has about 2,500 more registers
+than then. Its outline is not at risk, because the top has about 55,000 um² of
+area and the width of the spine is set by its tracks.
