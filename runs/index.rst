@@ -64,3 +64,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not measured
      - a2cd709
+   * - `Top placement, third <top_place.rst>`__
+     - 3_place
+     - -56.2
+     - -130
+     - not run
+     - about 457,000
+     - not run
+     - 12,894
+     - 3e0f768

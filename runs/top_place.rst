@@ -76,10 +76,63 @@ on M3, M5 and M7 and the plan's estimate of about 2,600 signals per cut. The
 spine must be widened or carry fewer signals per cut, and the plan's track
 table must be redone from the netlist.
 
+Third placement, restructured spine
+-----------------------------------
+
+The relays now register their outputs on every shared bus, and the readies
+between relays and bands are registered with a skid entry. Synthesis gave
+40,677 logic cells with 20,822 registers. The same floorplan and placement
+scripts gave 73,378 placed cells, 12,894 um² of cell area, and WNS -56.2 ps
+with TNS -130 ps over 10 endpoints, all inside relay 3-4. The worst path is
+the response arbiter's grant fanning out to the 529-bit response register
+through a select.
+
+.. image:: pictures/top_place_3.png
+   :width: 200
+
+.. code-block:: text
+
+   Startpoint: u_relay_rows_3_4/u_response_arbiter.grant[3]$_SDFF_PN0_
+   Endpoint: u_relay_rows_3_4/response_word_n[256]$_DFF_P_
+    356.7 ^ u_relay_rows_3_4/_12385_/Y (NAND2x1_ASAP7_75t_L)   fanout 14
+    645.9 ^ u_relay_rows_3_4/wire33214/Y (BUFx24_ASAP7_75t_R)   fanout 64
+    963.5 ^ u_relay_rows_3_4/response_word_n[256]$_DFF_P_/D
+    -56.2   slack (VIOLATED)
+
+Global routing still overflows, by about 457,000, nearly all on M3, M5 and M7
+in the spine, while M7 as a whole is about 31% used. Counting the nets whose
+pins span each horizontal cut gives the following, against the plan's
+estimate of about 4,200 at the worst cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut y (um)
+     - nets
+     - of them with a slice pin
+   * - 150 (row 4, relay 3-4)
+     - 5,425
+     - 1,381
+   * - 200 (row 3, relay 3-4)
+     - 6,795
+     - 1,435
+   * - 297 (middle channel)
+     - 4,313
+     - 333
+   * - 400 (row 2, relay 1-2)
+     - 5,211
+     - 1,354
+   * - 450 (row 1, relay 1-2)
+     - 4,355
+     - 1,383
+
+The relays are fenced to 60 x 100 um, where the buses of four slices and the
+shared buses all end, and the data pins of rows 1 and 3 sit at the far end of
+their slices from the relay. Both are floorplan questions, taken up in the
+next run.
+
 Open
 ----
 
-* The RTL fix above, then placement again.
-* The top's size (51,036 cells against the 48,000 that the sign-off allows for
-  the planned 32,000) is listed in ``signoff/pending``.
+* Placed WNS -56.2 ps against -50 ps, inside relay 3-4.
 * The spine congestion above; clock tree and routing were not run.
