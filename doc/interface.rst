@@ -204,8 +204,10 @@ the one before has reached the bridge.
 A write may merge into an earlier write to the same line that has not yet been
 sent to the device. The merged line carries the union of the byte enables, and
 where both wrote a byte, the later write's value. Each write still gets its own
-completion. Whether a merge takes place depends on timing, so the testbench must
-accept either outcome: what it can check is the data.
+completion. Whether a merge takes place mostly depends on timing, so the testbench
+accepts either outcome and checks the data. One case is fixed: a write to a
+line whose tail is an unissued write, blocked behind a held read, with no
+merge of that line under way, always merges.
 
 The data that the fabric sees must follow one rule. A read returns, for every
 byte, the value of the last write to that byte that the fabric port accepted

@@ -502,6 +502,71 @@ module hmb_tb;
     end
   endtask
 
+  task automatic wait_completed(int seq, string what);
+    int limit;
+    limit = cycle_now + 1000;
+    while (!request_completed(seq) && cycle_now < limit) begin
+      @(posedge core_clk);
+    end
+    if (!request_completed(seq)) begin
+      bench_error($sformatf("%s never completed on the fabric", what));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_fabric_idle();
+    while (u_fabric.waiting() > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Fills an idle slice with reads whose data the device holds, and notes
+  // which line and request hold each entry, from the tags seen at m2s_req.
+  // Answering some of these reads later frees exactly their entries, so
+  // the next requests to the slice are known to take those entries.
+  task automatic fill_with_held_reads(int slice, ref logic [45:0] entry_line[PENDING_ENTRIES],
+                                      ref int entry_read[PENDING_ENTRIES]);
+    logic [45:0] lines[$];
+    int reads[$];
+    bit [63:0] seen;
+    int entry;
+    for (int index = 0; index < PENDING_ENTRIES; index++) begin
+      lines.push_back(fresh_line(slice));
+      u_device.line_hold[lines[index]] = 1;
+      reads.push_back(read_line(lines[index], 0));
+      @(posedge core_clk);
+    end
+    seen = '0;
+    foreach (reads[index]) begin
+      wait_sent(reads[index], "held read that fills a slice");
+      if (finishing) begin
+        return;
+      end
+      entry = int'(tag_entry(model.requests[reads[index]].tag));
+      if (entry < PENDING_ENTRIES && !seen[entry]) begin
+        seen[entry] = 1;
+        entry_line[entry] = lines[index];
+        entry_read[entry] = reads[index];
+      end
+    end
+    if (seen != {{(64 - PENDING_ENTRIES){1'b0}}, {PENDING_ENTRIES{1'b1}}}) begin
+      bench_error($sformatf("%0d held reads in slice %0d do not hold %0d different entries",
+                            PENDING_ENTRIES, slice, PENDING_ENTRIES));
+      finish_run();
+    end
+  endtask
+
+  // the device answers the held reads of these entries
+  task automatic free_entries(int entries[$], ref logic [45:0] entry_line[PENDING_ENTRIES],
+                              ref int entry_read[PENDING_ENTRIES]);
+    foreach (entries[index]) begin
+      u_device.line_hold.delete(entry_line[entries[index]]);
+    end
+    foreach (entries[index]) begin
+      wait_retired(entry_read[entries[index]], "held read that frees its entry");
+    end
+  endtask
+
   // Waits until every request is answered, the device owes nothing and no
   // BISnp is open, then compares the device memory with the fabric's writes.
   task automatic drain(int limit);
@@ -1028,6 +1093,85 @@ module hmb_tb;
     end
     $display("first request of a line to the device: read %0d, write %0d cycles, chained request after the response: read %0d, write %0d cycles",
              first_latency[0], first_latency[1], chain_latency[0], chain_latency[1]);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      retire_chain(slice);
+    end
+  endtask
+
+  // Reads of one line in a chain, each accepted in the cycle in which the
+  // DRS of the one before reaches the slice, so that it meets a tail that
+  // retires in that cycle. The offset from the DRS is measured first on the
+  // slice, and a step counts only when the DRS and the read were transferred
+  // in their planned cycles. The free list hands out every entry in turn.
+  task automatic retire_chain(int slice);
+    int latency;
+    logic [45:0] addr;
+    int first;
+    int second;
+    int offset;
+    int previous;
+    int next;
+    int due;
+    int steps;
+    bit [63:0] covered;
+    int reached;
+    latency = 6;
+
+    addr = fresh_line(slice);
+    u_device.line_latency[addr] = latency;
+    first = read_line(addr, 0);
+    wait_retired(first, "read that measures the idle latency");
+    if (finishing) begin
+      return;
+    end
+    offset = -(model.requests[first].sent_cycle - model.requests[first].accept_cycle);
+    addr = fresh_line(slice);
+    u_device.line_hold[addr] = 1;
+    first = read_line(addr, 0);
+    second = read_line(addr, 0);
+    wait_sent(first, "read held ahead of another");
+    wait_cycles(20);
+    u_device.line_hold.delete(addr);
+    wait_sent(second, "read released by the DRS ahead of it");
+    if (finishing) begin
+      return;
+    end
+    offset += model.requests[second].sent_cycle - model.requests[first].retire_cycle;
+    drain(200);
+
+    addr = fresh_line(slice);
+    u_device.line_latency[addr] = latency;
+    previous = read_line(addr, 0);
+    wait_sent(previous, "first read of a retire chain");
+    if (finishing) begin
+      return;
+    end
+    covered = '0;
+    steps = 0;
+    while (covered != {{(64 - PENDING_ENTRIES){1'b0}}, {PENDING_ENTRIES{1'b1}}} &&
+           steps < 2 * PENDING_ENTRIES) begin
+      due = model.requests[previous].sent_cycle + latency;
+      next = read_line(addr, due + offset);
+      wait_sent(next, "read accepted as its line's only entry retires");
+      if (finishing) begin
+        return;
+      end
+      if (model.requests[previous].retire_cycle == due &&
+          model.requests[next].accept_cycle == due + offset) begin
+        covered[tag_entry(model.requests[previous].tag)] = 1'b1;
+      end
+      previous = next;
+      steps++;
+    end
+    drain(200);
+    reached = $countones(covered);
+    if (reached != PENDING_ENTRIES) begin
+      bench_error($sformatf("retire chain of slice %0d met a retiring tail in only %0d of %0d entries in %0d steps",
+                            slice, reached, PENDING_ENTRIES, steps));
+    end
+    $display("retire chain of slice %0d: read %0d cycles after the DRS, %0d steps",
+             slice, offset, steps);
   endtask
 
   // ======================================================================
@@ -1362,6 +1506,8 @@ module hmb_tb;
 
     merge_line_held();
     reads_pile_up();
+    merge_into_every_entry();
+    read_arbiter_wrap();
   endtask
 
   // A write in every slice keeps its merge-buffer line behind a held read,
@@ -1412,6 +1558,124 @@ module hmb_tb;
     u_device.req_ready_percent = 25;
     drain(5000);
     u_device.req_ready_percent = 100;
+  endtask
+
+  // A write whose line ends in an unissued write, blocked behind a read that
+  // the device holds, must merge into it by the merge rule of the
+  // specification. Each phase puts the blocked writes into chosen entries of
+  // a full slice and the merging writes into spare ones, so that over the
+  // phases every entry of every slice takes a merge.
+  int merge_phases_done = 0;
+
+  task automatic merge_phase(int slice, int first, int count);
+    logic [45:0] entry_line[PENDING_ENTRIES];
+    int entry_read[PENDING_ENTRIES];
+    int targets[$];
+    int anchors[$];
+    int spares[$];
+    int blocked[$];
+    int merging[$];
+    fill_with_held_reads(slice, entry_line, entry_read);
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      if (entry >= first && entry < first + count) begin
+        targets.push_back(entry);
+      end else if (anchors.size() < count) begin
+        anchors.push_back(entry);
+      end else begin
+        spares.push_back(entry);
+      end
+    end
+
+    // the blocked writes find only the target entries free
+    free_entries(targets, entry_line, entry_read);
+    foreach (anchors[index]) begin
+      blocked.push_back(write_line(entry_line[anchors[index]], 64'h0000_0000_FFFF_FFFF, 0));
+    end
+    foreach (blocked[index]) begin
+      wait_completed(blocked[index], "write behind a held read");
+    end
+
+    free_entries(spares, entry_line, entry_read);
+    foreach (anchors[index]) begin
+      merging.push_back(write_line(entry_line[anchors[index]], 64'hFFFF_FFFF_0000_0000, 0));
+    end
+    foreach (merging[index]) begin
+      wait_completed(merging[index], "write that merges into a blocked write");
+    end
+
+    free_entries(anchors, entry_line, entry_read);
+    foreach (merging[index]) begin
+      wait_retired(merging[index], "merged write");
+      if (finishing) begin
+        return;
+      end
+      if (model.requests[merging[index]].tag != model.requests[blocked[index]].tag) begin
+        bench_error($sformatf("write to line %h went out on its own, not merged into the blocked write before it (tag %04h)",
+                              entry_line[anchors[index]], model.requests[blocked[index]].tag));
+      end
+    end
+    merge_phases_done++;
+  endtask
+
+  task automatic merge_into_every_entry();
+    int count;
+    int phases;
+    count = (PENDING_ENTRIES - 1) / 2;
+    for (int first = 0; first < PENDING_ENTRIES; first += count) begin
+      merge_phases_done = 0;
+      phases = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        automatic int slice_copy = slice;
+        automatic int first_copy = first;
+        automatic int count_copy = (PENDING_ENTRIES - first < count) ? PENDING_ENTRIES - first : count;
+        fork
+          merge_phase(slice_copy, first_copy, count_copy);
+        join_none
+        phases++;
+      end
+      while (merge_phases_done < phases) begin
+        @(posedge core_clk);
+      end
+      drain(2000);
+    end
+  endtask
+
+  // The read arbiter wraps round from the last entries to reads that wait
+  // only in the middle of the table. M2S Req is stalled while new reads take
+  // the last eight entries and then the middle ones, so that they wait
+  // together, and the first third of the table stays busy with held reads.
+  task automatic read_arbiter_wrap();
+    logic [45:0] entry_line[PENDING_ENTRIES];
+    int entry_read[PENDING_ENTRIES];
+    int lower[$];
+    int middle[$];
+    int upper[$];
+    fill_with_held_reads(0, entry_line, entry_read);
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      if (entry < PENDING_ENTRIES / 3) begin
+        lower.push_back(entry);
+      end else if (entry < PENDING_ENTRIES - 8) begin
+        middle.push_back(entry);
+      end else begin
+        upper.push_back(entry);
+      end
+    end
+    u_device.req_ready_percent = 0;
+    free_entries(upper, entry_line, entry_read);
+    foreach (upper[index]) begin
+      void'(read_line(fresh_line(0), 0));
+    end
+    wait_fabric_idle();
+    wait_cycles(40);
+    free_entries(middle, entry_line, entry_read);
+    foreach (middle[index]) begin
+      void'(read_line(fresh_line(0), 0));
+    end
+    wait_fabric_idle();
+    wait_cycles(40);
+    u_device.req_ready_percent = 100;
+    free_entries(lower, entry_line, entry_read);
+    drain(2000);
   endtask
 
   // ======================================================================
@@ -1854,7 +2118,7 @@ module hmb_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 12000;
-      "random", "backpressure", "ring": watchdog_cycles = 30000;
+      "random", "backpressure", "ring", "collide", "full": watchdog_cycles = 30000;
       "bad_tags": watchdog_cycles = 90000;
       default: watchdog_cycles = 15000;
     endcase
