@@ -28,26 +28,48 @@ SLICE_ENV := BLOCK=hmb_slice BUILD_DIR=$(SLICE)
 SLICE_SYNTH_KEY := $(call key,,$(SLICE_RTL) flow/synth.tcl flow/hmb_slice/setup.tcl)
 SLICE_FLOORPLAN_KEY := $(call key,$(SLICE_SYNTH_KEY),$(SLICE_OPEN) flow/hmb_slice/floorplan.tcl flow/hmb_slice/pdn.tcl flow/scan_swap.tcl)
 SLICE_GLOBAL_KEY := $(call key,$(SLICE_FLOORPLAN_KEY),$(SLICE_OPEN) flow/common/global_place.tcl)
-SLICE_PLACE_KEY := $(call key,$(SLICE_GLOBAL_KEY),$(SLICE_OPEN) flow/common/place.tcl flow/common/reports.tcl)
-SLICE_CTS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/hmb_slice/clock.tcl flow/common/reports.tcl)
+SLICE_SCAN_KEY := $(call key,$(SLICE_GLOBAL_KEY),$(SLICE_OPEN) flow/common/scan.tcl flow/common/scan_stitch.tcl)
+SLICE_PLACE_KEY := $(call key,$(SLICE_SCAN_KEY),$(SLICE_OPEN) flow/common/place.tcl flow/common/reports.tcl)
+SLICE_CTS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/hmb_slice/clock.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_GROUTE_KEY := $(call key,$(SLICE_CTS_KEY),$(SLICE_OPEN) flow/common/global_route.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_DROUTE_KEY := $(call key,$(SLICE_GROUTE_KEY),$(SLICE_OPEN) flow/common/detail_route.tcl)
+SLICE_FINISH_KEY := $(call key,$(SLICE_DROUTE_KEY),$(SLICE_OPEN) flow/common/finish.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_GDS_KEY := $(call key,$(SLICE_FINISH_KEY),/dev/null)
+SLICE_FINAL_VIEWS_KEY := $(call key,$(SLICE_FINISH_KEY),$(SLICE_OPEN) flow/common/final_views.tcl)
 SLICE_VIEWS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/common/views.tcl)
 
 # A stage whose result is gone runs again.
 $(if $(wildcard $(SLICE)/1_synth.v),,$(shell rm -f $(SLICE)/stamps/synth.*))
 $(if $(wildcard $(SLICE)/2_floorplan.odb),,$(shell rm -f $(SLICE)/stamps/floorplan.*))
 $(if $(wildcard $(SLICE)/3_1_global.odb),,$(shell rm -f $(SLICE)/stamps/global.*))
+$(if $(wildcard $(SLICE)/3_1_scan.odb),,$(shell rm -f $(SLICE)/stamps/scan.*))
 $(if $(wildcard $(SLICE)/3_place.odb),,$(shell rm -f $(SLICE)/stamps/place.*))
 $(if $(wildcard $(SLICE)/4_cts.odb),,$(shell rm -f $(SLICE)/stamps/cts.*))
 $(if $(wildcard $(SLICE)/views/hmb_slice.lef),,$(shell rm -f $(SLICE)/stamps/views.*))
+$(if $(wildcard $(SLICE)/5_1_grt.odb),,$(shell rm -f $(SLICE)/stamps/groute.*))
+$(if $(wildcard $(SLICE)/5_2_route.odb),,$(shell rm -f $(SLICE)/stamps/droute.*))
+$(if $(wildcard $(SLICE)/6_final.odb),,$(shell rm -f $(SLICE)/stamps/finish.*))
+$(if $(wildcard $(SLICE)/6_final.gds),,$(shell rm -f $(SLICE)/stamps/gds.*))
+$(if $(wildcard $(SLICE)/final/hmb_slice.lef),,$(shell rm -f $(SLICE)/stamps/final_views.*))
 
-.PHONY: slice slice-synth slice-floorplan slice-global slice-place slice-cts slice-views
+.PHONY: slice slice-synth slice-floorplan slice-global slice-scan slice-place slice-cts slice-views
+.PHONY: slice-groute slice-droute slice-finish slice-gds slice-final-views slice-final
 slice: slice-place slice-views
 slice-synth: $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
 slice-floorplan: $(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY)
 slice-global: $(SLICE)/stamps/global.$(SLICE_GLOBAL_KEY)
+slice-scan: $(SLICE)/stamps/scan.$(SLICE_SCAN_KEY)
 slice-place: $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
 slice-cts: $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
 slice-views: $(SLICE)/stamps/views.$(SLICE_VIEWS_KEY)
+slice-groute: $(SLICE)/stamps/groute.$(SLICE_GROUTE_KEY)
+slice-droute: $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
+slice-finish: $(SLICE)/stamps/finish.$(SLICE_FINISH_KEY)
+slice-gds: $(SLICE)/stamps/gds.$(SLICE_GDS_KEY)
+slice-final-views: $(SLICE)/stamps/final_views.$(SLICE_FINAL_VIEWS_KEY)
+
+# the routed slice with its GDS and hand-off views
+slice-final: slice-gds slice-final-views
 
 $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY):
 	rm -f $(SLICE)/stamps/synth.*
@@ -67,7 +89,12 @@ $(SLICE)/stamps/global.$(SLICE_GLOBAL_KEY): $(SLICE)/stamps/floorplan.$(SLICE_FL
 	$(SLICE_ENV) $(OPENROAD) flow/common/global_place.tcl 2>&1 | tee $(SLICE)/logs/3_1_global.log
 	touch $@
 
-$(SLICE)/stamps/place.$(SLICE_PLACE_KEY): $(SLICE)/stamps/global.$(SLICE_GLOBAL_KEY)
+$(SLICE)/stamps/scan.$(SLICE_SCAN_KEY): $(SLICE)/stamps/global.$(SLICE_GLOBAL_KEY)
+	rm -f $(SLICE)/stamps/scan.*
+	$(SLICE_ENV) $(OPENROAD) flow/common/scan.tcl 2>&1 | tee $(SLICE)/logs/3_1_scan.log
+	touch $@
+
+$(SLICE)/stamps/place.$(SLICE_PLACE_KEY): $(SLICE)/stamps/scan.$(SLICE_SCAN_KEY)
 	rm -f $(SLICE)/stamps/place.*
 	$(SLICE_ENV) $(OPENROAD) flow/common/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log
 	touch $@
@@ -75,6 +102,47 @@ $(SLICE)/stamps/place.$(SLICE_PLACE_KEY): $(SLICE)/stamps/global.$(SLICE_GLOBAL_
 $(SLICE)/stamps/cts.$(SLICE_CTS_KEY): $(SLICE)/stamps/place.$(SLICE_PLACE_KEY)
 	rm -f $(SLICE)/stamps/cts.*
 	$(SLICE_ENV) $(OPENROAD) flow/hmb_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log
+	touch $@
+
+$(SLICE)/stamps/groute.$(SLICE_GROUTE_KEY): $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
+	rm -f $(SLICE)/stamps/groute.*
+	$(SLICE_ENV) $(OPENROAD) flow/common/global_route.tcl 2>&1 | tee $(SLICE)/logs/5_1_grt.log
+	touch $@
+
+$(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY): $(SLICE)/stamps/groute.$(SLICE_GROUTE_KEY)
+	rm -f $(SLICE)/stamps/droute.*
+	$(SLICE_ENV) $(OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_2_route.log
+	touch $@
+
+$(SLICE)/stamps/finish.$(SLICE_FINISH_KEY): $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
+	rm -f $(SLICE)/stamps/finish.*
+	$(SLICE_ENV) $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(SLICE)/logs/6_final.log
+	touch $@
+
+# GDS: the DEF merged with the cells' layouts by KLayout. The register file
+# has no layout in the kit, so its cell is allowed to stay empty. The
+# technology file finds its LEFs relative to the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SLICE_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeregfile_64x64.lef
+SLICE_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/stamps/gds.$(SLICE_GDS_KEY): $(SLICE)/stamps/finish.$(SLICE_FINISH_KEY)
+	rm -f $(SLICE)/stamps/gds.* $(SLICE)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) --lef-files $(SLICE_LEF)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=hmb_slice -rd in_def=$(SLICE)/6_final.def \
+	  -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(SLICE)/6_final.gds \
+	  -rd tech_file=$(SLICE)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/6_gds.log
+	test -s $(SLICE)/6_final.gds
+	touch $@
+
+# Hand-off views of the routed slice, one corner a session as below
+$(SLICE)/stamps/final_views.$(SLICE_FINAL_VIEWS_KEY): $(SLICE)/stamps/finish.$(SLICE_FINISH_KEY)
+	rm -f $(SLICE)/stamps/final_views.*
+	for corner in SS TT FF; do \
+	  $(SLICE_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/common/final_views.tcl 2>&1 | tee $(SLICE)/logs/final_views_$$corner.log || exit 1; \
+	done
 	touch $@
 
 # Timing views, one corner a session: with several corners loaded, each
@@ -129,4 +197,7 @@ ifneq ($(wildcard flow/hmb_top/top.mk),)
 include flow/hmb_top/top.mk
 endif
 
+include flow/scan.mk
 include flow/ci.mk
+include flow/own.mk
+include flow/signoff.mk

@@ -4,14 +4,11 @@
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
 set corners {SS}
-set input $build/3_1_global.odb
+set input $build/3_1_scan.odb
 source flow/common/open.tcl
 source flow/common/reports.tcl
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
-
-# Scan chains are to be stitched here, by location and ahead of repair, so
-# that repair sees the shift paths.
 
 # port buffers and electrical repair
 estimate_parasitics -placement

@@ -147,6 +147,15 @@ if {[llength $unplaced]} {
   error "pins: no segment for [join $unplaced]"
 }
 
+# Room for the t2s_dat inputs
+# Each t2s_dat input gets a port buffer and the hold cells that its minimum
+# input delay calls for, all next to its pin. At full density the corner
+# where the bus enters overflowed in global routing, so placement keeps the
+# strip along its segment at half density.
+set input_strip 18.0
+lassign [lindex $pin_table 0] name strip_y0
+create_blockage -region [list [expr {$die_x1 - $input_strip}] $strip_y0 $core_x1 $core_y1] -max_density 50
+
 file mkdir $build/reports
 set report [open $build/reports/pins.txt w]
 puts $report [format "%-12s %9s %9s %5s %7s %8s" segment y_min y_max pins pitch capacity]

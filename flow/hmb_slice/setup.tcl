@@ -9,7 +9,7 @@ set synth_vt {R L SL}
 set synth_period 1000
 
 # floorplan and power grid
-set die_area {0 0 104 126}
+set die_area {0 0 104 134}
 set max_layer M5
 
 # placement

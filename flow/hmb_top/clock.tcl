@@ -1,30 +1,418 @@
-# hmb_top clock: the tree builder's tree, on the top's own rows, until the
-# scripted H-tree takes its place
+# hmb_top clock trees: core_clk as a scripted H-tree, the tree builder below
+# its taps and for ring_clk, then setup and hold repair
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
+file mkdir $build/reports
 read_db $build/3_place.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source flow/hmb_top/libs.tcl
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 source flow/common/reports.tcl
+unset_case_analysis [get_ports scan_en]
 
-# Clock wires are estimated as M6, the tree's own layer, rather than by the
-# platform's mean clock wire. The buffers can only land in the bands, the
-# spine and the channels, which hold the rows.
-set_wire_rc -clock -layer M6
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+# H-tree points
+# The trunk runs east along the middle channel from the core_clk pin to the
+# spine centre. Branches run north and south to the half points, between
+# the row points of rows 1 and 2 and of rows 3 and 4. A row point lies on
+# the spine's centre line at the height of its two slices' clock pins.
+set clock_net [$block findNet core_clk]
+set clock_port [$block findBTerm core_clk]
+set port_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set centre_x [expr {[[$block getDieArea] xMax] / 2}]
+
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm core_clk]
+    if {[$iterm getNet] ne $clock_net} {
+      error "clock: [$inst getName]/core_clk is not on core_clk"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend slice_pins [list $iterm $y]
+  }
+}
+if {[llength $slice_pins] != 8} {
+  error "clock: expected 8 slice clock pins, found [llength $slice_pins]"
+}
+set slice_pins [lsort -integer -decreasing -index 1 $slice_pins]
+set row_y {}
+for {set row 0} {$row < 4} {incr row} {
+  set pair [lrange $slice_pins [expr {2 * $row}] [expr {2 * $row + 1}]]
+  lappend row_y [expr {([lindex $pair 0 1] + [lindex $pair 1 1]) / 2}]
+}
+set half_y [list [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}] [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2}]]
+
+# H-tree buffers and nets
+# A buffer must not share its output net's name: SPEF node names such as
+# clock_leaf_1:0 would then read as pins of the buffer, and the tree's wire
+# parasitics would be lost.
+proc tree_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${name}_buffer]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc tree_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
+  }
+  return $net
+}
+
+# The tree is built of LVT buffers, which take about a tenth off the
+# latency that the insertion delay limit leaves to the H-tree and the taps.
+set trunk_master BUFx24_ASAP7_75t_L
+set row_master BUFx16f_ASAP7_75t_L
+set tap_master BUFx12f_ASAP7_75t_L
+
+# A clock gate whose registers lie far apart is split in two, each copy
+# taking the registers on its side of the median along the longer axis.
+# The tree builder would otherwise clone it itself and leave the clone's
+# net without a tree.
+set split_span 150
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend sinks [list $load $x $y]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) < $split_span * $dbu} {
+    continue
+  }
+  set axis [expr {$span_x > $span_y ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  foreach term {CLK ENA SE} {
+    [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+  }
+  set copy_net [odb::dbNet_create $block [$gated getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink load x y
+    $load disconnect
+    $load connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock: %s split, %d registers over %.0f x %.0f um" [$gate getName] [llength $sinks] \
+    [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y]]
+}
+
+# Each row point drives the leaf to its two slices, the tap of the row's
+# registers and the tap of the row's clock gates. A clock gate hangs right
+# below the row point rather than among the registers, because the tree
+# behind it adds its own latency. Clock gates and registers are taken by
+# zone, which reaches halfway to the neighbouring row points, and rows 1
+# and 4 take the bands.
+set root [tree_buffer clock_root $trunk_master [expr {round(2.0 * $dbu)}] $trunk_y]
+[$root findITerm A] connect $clock_net
+set zone_bottoms [list [lindex $half_y 0] $trunk_y [lindex $half_y 1] [[$block getDieArea] yMin]]
+set register_loads {{} {} {} {}}
+set gate_loads {{} {} {} {}}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || $inst eq $root || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set zone 0
+  while {$y < [lindex $zone_bottoms $zone]} {
+    incr zone
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lset gate_loads $zone [concat [lindex $gate_loads $zone] [list $iterm]]
+  } else {
+    lset register_loads $zone [concat [lindex $register_loads $zone] [list $iterm]]
+  }
+}
+
+set branches {}
+set rows {}
+set taps {}
+set gate_taps {}
+set leaves {}
+foreach side {north south} half $half_y first_row {0 2} {
+  set branch [tree_buffer clock_branch_$side $trunk_master $centre_x $trunk_y]
+  lappend branches $branch
+  set row_buffers {}
+  foreach row [list $first_row [expr {$first_row + 1}]] {
+    set y [lindex $row_y $row]
+    set number [expr {$row + 1}]
+    set row_buffer [tree_buffer clock_row_$number $row_master $centre_x $half]
+    lappend row_buffers $row_buffer
+    lappend rows $row_buffer
+    set leaf [tree_buffer clock_leaf_$number $row_master $centre_x $y]
+    set tap [tree_buffer clock_tap_$number $tap_master $centre_x $y]
+    lappend leaves $leaf
+    lappend taps $tap
+    set row_loads [list [$leaf findITerm A] [$tap findITerm A]]
+    if {[llength [lindex $gate_loads $row]] > 0} {
+      set gate_tap [tree_buffer clock_gate_tap_$number $tap_master $centre_x $y]
+      lappend gate_taps $gate_tap
+      lappend row_loads [$gate_tap findITerm A]
+      tree_net clock_gates_$number $gate_tap [lindex $gate_loads $row]
+    }
+    tree_net clock_row_$number $row_buffer $row_loads
+    tree_net clock_leaf_$number $leaf [lmap entry [lrange $slice_pins [expr {2 * $row}] [expr {2 * $row + 1}]] {lindex $entry 0}]
+    tree_net clock_tap_$number $tap [lindex $register_loads $row]
+    puts [format "clock: row %d, %d registers and %d clock gates" $number \
+      [llength [lindex $register_loads $row]] [llength [lindex $gate_loads $row]]]
+  }
+  tree_net clock_branch_$side $branch [lmap buffer $row_buffers {$buffer findITerm A}]
+}
+tree_net clock_trunk $root [lmap buffer $branches {$buffer findITerm A}]
+set htree_nets [concat clock_trunk clock_branch_north clock_branch_south \
+  [lmap n {1 2 3 4} {set n clock_row_$n}] [lmap n {1 2 3 4} {set n clock_leaf_$n}]]
+if {[llength [$clock_net getITerms]] != 1} {
+  error "clock: core_clk still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the root"
+}
+
+# The H-tree nets get double width and spacing.
+create_ndr -name htree -spacing {M6:M7 *2} -width {M6:M7 *2}
+foreach name $htree_nets {
+  assign_ndr -ndr htree -net $name
+}
+
+# The H-tree buffers are legalized before the tree builder runs, and stay
+# where they land.
 detailed_placement
+foreach inst [concat $root $branches $rows $leaves $taps $gate_taps] {
+  $inst setPlacementStatus FIRM
+}
 
-# Port budgets count from the tree's mean arrival, so the constraints are
-# read again once it is built.
+# Trees below the register taps, behind the clock gates and for ring_clk
+# With -clk_nets the tree builder leaves the H-tree alone. A net behind a
+# clock gate gets a tree only if it is listed. The names go as one plain
+# string, because the tree builder splits at spaces and would keep the
+# braces that a Tcl list puts around escaped names.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gated_nets [lmap inst $gates {[[$inst findITerm GCLK] getNet] getName}]
+set_wire_rc -clock -layer M6
+set tree_options {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -sink_clustering_enable -dont_use_dummy_load}
+set tap_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_tap_* [$net getName]] || [string match clock_gates_* [$net getName]]} {
+    lappend tap_nets [$net getName]
+  }
+}
+clock_tree_synthesis {*}$tree_options -clk_nets [join [concat $tap_nets $gated_nets ring_clk]]
+
+# A clock gate that the tree builder cloned all the same has a net without
+# a tree, and a second tree builder run in one session fails (CTS-0065).
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
+    error "clock: the tree builder cloned [$inst getName]; lower split_span"
+  }
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# The slices' registers see the H-tree down to the slice pin and then the
+# slice's own tree, whose latency comes from the slice's timing view (the
+# mean of its shortest and longest clock tree path). Each register tap,
+# each clock gate and the four leaves together are delayed by a chain of
+# buffers until the mean arrival at their registers meets the latest of
+# them. Each pass adds no more than the estimate says is missing, and
+# later passes correct the estimate, so that no group passes the latest.
+proc view_clock_latency {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set latency {}
+  foreach kind {min max} {
+    set pattern [format {pin\("core_clk"\).*?timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock: no ${kind}_clock_tree_path on core_clk in $lib_file"
+    }
+    lappend latency $value
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+}
+if {[info exists ::env(SLICE_CLOCK_LATENCY)]} {
+  set slice_latency $::env(SLICE_CLOCK_LATENCY)
+  puts "clock: slice latency $slice_latency ps, set for this run"
+} else {
+  set slice_latency [view_clock_latency $slice_lib(ss)]
+  puts "clock: slice latency $slice_latency ps from $slice_lib(ss)"
+}
+
+# registers below a clock net, through buffers and not through clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm Y] getNet]]]
+    } elseif {![string match ICG* [$master getName]]} {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# delay buffers ahead of a clock pin, in signal order
+proc delay_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm [clock_input $inst]] getNet]
+  while {true} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# A chain goes ahead of the clock pin of a tap, a leaf or a clock gate, so
+# that the strong tree buffer still drives the wire behind it.
+proc add_delay {inst count} {
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $::delay_master -load_pins [get_pins [$inst getName]/[clock_input $inst]] \
+      -location $location -buffer_name clock_delay_[incr ::delay_buffers]
+  }
+}
+
+set slice_clock_pins [lmap entry $slice_pins {get_pins [[[lindex $entry 0] getInst] getName]/core_clk}]
+set groups {}
+foreach tap $taps {
+  dict set groups $tap [clock_sinks [[$tap findITerm Y] getNet]]
+}
+foreach iterm [concat {*}$gate_loads] {
+  set gate [$iterm getInst]
+  dict set groups $gate [clock_sinks [[$gate findITerm GCLK] getNet]]
+}
+set delay_master BUFx4_ASAP7_75t_R
+set delay_buffers 0
+set chain_delay 35.0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
+  set means [dict map {inst pins} $groups {mean_arrival $pins}]
+  set target [tcl::mathfunc::max $slice_mean {*}[dict values $means]]
+  set added 0
+  dict for {inst mean} $means {
+    set count [expr {int(floor(($target - $mean) / $chain_delay))}]
+    add_delay $inst $count
+    incr added [expr {max(0, $count)}]
+  }
+  set count [expr {int(floor(($target - $slice_mean) / $chain_delay))}]
+  foreach leaf $leaves {
+    add_delay $leaf $count
+  }
+  incr added [expr {4 * max(0, $count)}]
+  puts [format "clock: pass %d, target %.1f ps, slices %.1f ps, %d buffers added" $pass $target $slice_mean $added]
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set delays {}
+  foreach inst [concat [dict keys $groups] $leaves] {
+    set chain [delay_chain $inst]
+    if {[llength $chain] > 0} {
+      set first [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+      set last [get_property [get_pins [$inst getName]/[clock_input $inst]] arrival_max_rise]
+      lappend delays [expr {($last - $first) / [llength $chain]}]
+    }
+  }
+  if {[llength $delays] > 0} {
+    set chain_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+}
+
+# Clock figures at the slow corner
+set report [open $build/reports/4_cts_clock.txt w]
+set arrivals [lmap pin $slice_clock_pins {get_property $pin arrival_max_rise}]
+puts $report [format "slice clock pins: min %.1f ps, max %.1f ps, spread %.1f ps, %d delay buffers on each leaf" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength [delay_chain [lindex $leaves 0]]]]
+foreach pin $slice_clock_pins arrival $arrivals {
+  puts $report [format "  %-20s %.1f ps" [get_full_name $pin] $arrival]
+}
+puts $report [format "slice latency %.1f ps, mean arrival at the slices' registers %.1f ps" $slice_latency \
+  [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]]
+set all_arrivals {}
+dict for {inst pins} $groups {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set all_arrivals [concat $all_arrivals $values]
+  puts $report [format "%-48s %5d registers, mean %.1f ps, min %.1f ps, max %.1f ps" [$inst getName] \
+    [llength $values] [mean_arrival $pins] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts $report [format "top registers: min %.1f ps, max %.1f ps" [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals]]
+puts $report [format "insertion delay: top registers %.1f ps, slice registers about %.1f ps (pin and view)" \
+  [tcl::mathfunc::max {*}$all_arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] + $slice_latency}]]
+puts $report [format "delay buffers: %d" $delay_buffers]
+close $report
+puts [exec cat $build/reports/4_cts_clock.txt]
+write_db $build/4_1_tree.odb
+
+# Port budgets now count from the tree's mean arrival, so the constraints
+# are read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 10

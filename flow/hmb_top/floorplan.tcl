@@ -22,8 +22,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Slice s sits in row s/2 + 1, counted from the north, and in column s % 2.
 # The east column is mirrored so that every slice faces the spine with its
-# pin edge. place_macro moves each slice by less than a pitch so that its
-# pins fall on the top's tracks.
+# pin edge. Rows 1 and 3 are also turned upside down: the data buses lie at
+# the north end of the slice's edge, and so every slice then has them next
+# to its relay. place_macro moves each slice by less than a pitch so that
+# its pins fall on the top's tracks.
 set block [ord::get_db_block]
 set slices {}
 foreach inst [$block getInsts] {
@@ -41,11 +43,15 @@ set index 0
 foreach name $slices {
   set row [expr {$index / 2 + 1}]
   set top [expr {$die_height - $band_height - ($row - 1) * ($slice_height + $channel_height)}]
+  set flipped [expr {$row % 2}]
   if {$index % 2 == 0} {
-    place_macro -macro_name $name -location [list [expr {$spine_left - $slice_width}] [expr {$top - $slice_height}]] -orientation R0
+    set x [expr {$spine_left - $slice_width}]
+    set orientation [expr {$flipped ? "MX" : "R0"}]
   } else {
-    place_macro -macro_name $name -location [list $spine_right [expr {$top - $slice_height}]] -orientation MY
+    set x $spine_right
+    set orientation [expr {$flipped ? "R180" : "MY"}]
   }
+  place_macro -macro_name $name -location [list $x [expr {$top - $slice_height}]] -orientation $orientation
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -77,9 +83,10 @@ source flow/scan_swap.tcl
 # synthesized netlist, and their cells keep the instance name as a prefix.
 # Each relay is tied to the slices that it serves, counted over the nets
 # between them (clock, reset and scan enable left out). Its region spans the
-# spine and is centred on the mean height of those slices, which is the
-# channel between their two rows. Its height holds the relay's cells at
-# relay_density.
+# spine and, in height, the middle 80% of those slices' pins that it
+# drives or reads, which are mostly the data buses on either side of its
+# channel. It grows about its middle if it cannot hold the relay's cells
+# at relay_density.
 set netlist [open $build/1_synth.v]
 set relays [lmap {line module instance} [regexp -all -inline -line {^\s*\\?(hmb_spine_relay\S*)\s+(\S+)\s*\($} [read $netlist]] {
   set instance
@@ -97,6 +104,7 @@ foreach inst [$block getInsts] {
 }
 set slice_net_fanout 64
 set links {}
+set pin_heights {}
 foreach name $slices {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
@@ -104,36 +112,44 @@ foreach name $slices {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $slice_net_fanout} {
       continue
     }
-    foreach other [$net getITerms] {
-      set relay [lindex [split [[$other getInst] getName] /] 0]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach relay [lsort -unique [lmap other [$net getITerms] {lindex [split [[$other getInst] getName] /] 0}]] {
       if {$relay in $relays} {
-        set key [list $relay $name]
-        dict set links {*}$key [expr {[dict exists $links {*}$key] ? [dict get $links {*}$key] + 1 : 1}]
+        dict incr links [list $relay $name]
+        dict lappend pin_heights [list $relay $name] $pin_y
       }
     }
   }
 }
 foreach relay $relays {
-  if {![dict exists $links $relay]} {
+  set counts [dict filter $links script {key count} {expr {[lindex $key 0] eq $relay}}]
+  if {[dict size $counts] == 0} {
     error "relay $relay is connected to no slice"
   }
-  set counts [dict get $links $relay]
   set most [tcl::mathfunc::max {*}[dict values $counts]]
-  set served [dict keys [dict filter $counts script {name count} {expr {$count * 4 > $most}}]]
-  set middle 0.0
-  foreach name $served {
-    set box [[$block findInst $name] getBBox]
-    set middle [expr {$middle + ([$box yMin] + [$box yMax]) / 2.0 / [llength $served]}]
+  set served {}
+  set heights {}
+  dict for {key count} $counts {
+    if {$count * 4 > $most} {
+      lappend served [lindex $key 1]
+      lappend heights {*}[dict get $pin_heights $key]
+    }
   }
-  set middle [ord::dbu_to_microns [expr {round($middle)}]]
+  set heights [lsort -integer $heights]
+  set count [llength $heights]
+  set bottom [ord::dbu_to_microns [lindex $heights [expr {$count / 10}]]]
+  set top [ord::dbu_to_microns [lindex $heights [expr {$count - 1 - $count / 10}]]]
   set cells [dict get $relay_cells $relay]
   set area 0
   foreach inst $cells {
     set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  set height [expr {$area / $relay_density / ($spine_width - 2 * $halo_x)}]
-  set bottom [expr {$middle - $height / 2.0}]
-  set top [expr {$middle + $height / 2.0}]
+  set needed [expr {$area / $relay_density / ($spine_width - 2 * $halo_x)}]
+  if {$top - $bottom < $needed} {
+    set middle [expr {($top + $bottom) / 2.0}]
+    set bottom [expr {$middle - $needed / 2.0}]
+    set top [expr {$middle + $needed / 2.0}]
+  }
   set region [odb::dbRegion_create $block $relay]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region \

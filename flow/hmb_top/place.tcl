@@ -55,6 +55,10 @@ foreach region [$block getRegions] {
 }
 write_db $build/3_1_global.odb
 
+# Scan chains, stitched by location ahead of repair, so that repair sees
+# the shift paths
+source flow/common/scan_stitch.tcl
+
 # port buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -67,6 +71,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup repair may size scan flops up as well. Repair at global placement
+# took several times as long with them.
+unset_dont_use SDFH*
 repair_timing -setup
 write_db $build/3_2_repair.odb
 

@@ -28,15 +28,34 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $synth_vt {file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQNx1* DHL* DLL*}
+# Repair may size a scan flop up within its own kind (SDFHx1 to x4), which
+# synthesis cannot pick.
+set repair_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend repair_dont_use SDFL*
 
-# floorplan, in um
-set die_width 270
-set die_height 594
+# floorplan, in um. The slice outline comes from its view, and the die
+# follows from it, the spine width, the bands and the channels.
+set lef_file [open $slice_lef]
+if {![regexp {MACRO hmb_slice\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $lef_file] -> slice_width slice_height]} {
+  error "no size for hmb_slice in $slice_lef"
+}
+close $lef_file
+
+# The spine is as wide as its vertical wires need. The worst horizontal cut
+# of the placed top, at the north face of relay 3-4, crosses about 6,300
+# nets. At 70% use, M3, M5 and M7 in the spine (64 tracks per um) and M7
+# over the slices (3,250 tracks) carry 0.7 x (64.2 W + 3,250), which needs
+# W of 90 um or more.
+set spine_width 100
 set band_height 30
-set spine_width 62
-set slice_width 104
-set slice_height 126
 set channel_height 10
+
+# The die holds a whole number of sites in width, so that the east column
+# lies inside the core. The spine takes up the rounding.
+set site_width 0.054
+set die_width [format %.3f [expr {ceil((2 * $slice_width + $spine_width) / $site_width - 1e-6) * $site_width}]]
+set spine_width [expr {$die_width - 2 * $slice_width}]
+set die_height [expr {2 * $band_height + 4 * $slice_height + 3 * $channel_height}]
 set slice_halo {1.0 0.54}
 set tap_distance 25
 
@@ -46,14 +65,15 @@ set west_pin_layer M6
 set edge_pin_layer M5
 
 # power grid: M5 pairs in the top's own areas, M8 and M9 pairs over the
-# die. The M8 pitch divides the row pitch of the slices (136 um), so that a
-# pair lies in the middle of every channel.
+# die. The M8 pitch, about 8 um, divides the row pitch of the slices, so
+# that a pair lies in the middle of every channel.
 set rail_pitch 0.54
 set strap5_width 0.12
 set strap5_spacing 0.072
 set strap5_pitch 5.4
 set strap89_width 1.6
-set strap89_pitch 8.0
+set row_pitch [expr {$slice_height + $channel_height}]
+set strap89_pitch [expr {$row_pitch / round($row_pitch / 8.0)}]
 
 # placement
 set place_density 0.55

@@ -1,28 +1,45 @@
-# hmb_top: synthesis, floorplan and placement, with hmb_slice from its views.
-# Included by the Makefile, whose key function, shell and slice stages it uses.
+# hmb_top: synthesis, floorplan, placement, clock trees, routing and GDS,
+# with hmb_slice from its views. Included by the Makefile, whose key
+# function, shell and slice stages it uses.
 
 TOP := build/hmb_top
-TOP_THREADS := 4
+TOP_THREADS := 5
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/hmb_top_func.sdc constraints/hmb_top_shift.sdc
 TOP_SETUP := flow/hmb_top/setup.tcl flow/hmb_top/libs.tcl
 TOP_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
-TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl $(TOP_SETUP))
+# The slice enters by the content of its views and of its GDS, so that
+# routed views from the slice flow start the top again.
+TOP_SLICE_VIEWS := $(wildcard $(SLICE)/views/hmb_slice.lef $(SLICE)/views/hmb_slice_*.lib)
+TOP_SLICE_GDS := $(SLICE)/6_final.gds
+TOP_GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_SLICE_GDS)
+
+TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl $(TOP_SETUP) $(TOP_SLICE_VIEWS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_SETUP) flow/hmb_top/floorplan.tcl flow/scan_swap.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl)
 TOP_PLACE_KEY := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/place.tcl flow/common/reports.tcl)
+TOP_CTS_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/clock.tcl flow/common/reports.tcl)
+TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/route.tcl flow/common/reports.tcl)
+TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
 
 # A stage whose result is gone runs again.
 $(if $(wildcard $(TOP)/1_synth.v),,$(shell rm -f $(TOP)/stamps/synth.*))
 $(if $(wildcard $(TOP)/2_floorplan.odb),,$(shell rm -f $(TOP)/stamps/floorplan.*))
 $(if $(wildcard $(TOP)/3_place.odb),,$(shell rm -f $(TOP)/stamps/place.*))
+$(if $(wildcard $(TOP)/4_cts.odb),,$(shell rm -f $(TOP)/stamps/cts.*))
+$(if $(wildcard $(TOP)/5_route.odb),,$(shell rm -f $(TOP)/stamps/route.*))
+$(if $(wildcard $(TOP)/6_final.gds),,$(shell rm -f $(TOP)/stamps/final.*))
 
-.PHONY: top top-synth top-floorplan top-place top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-early
 top: top-place
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 # Yosys keeps merged Liberty in a cache under TMPDIR, keyed without the
 # files' order, so the top gets a folder of its own. The path stays short
@@ -45,6 +62,29 @@ $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KE
 $(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -f $(TOP)/stamps/place.*
 	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	touch $@
+
+$(TOP)/stamps/cts.$(TOP_CTS_KEY): $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+	rm -f $(TOP)/stamps/cts.*
+	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	touch $@
+
+$(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+	rm -f $(TOP)/stamps/route.*
+	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	touch $@
+
+# Fill and netlist, then the GDS with the cells' and the slices' layouts
+# merged in by the flow's own DEF to GDS script. KLayout finds the LEFs
+# through a copy of the platform's technology file with their full paths.
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+	rm -f $(TOP)/stamps/final.*
+	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(SLICE)/views/hmb_slice.lef),<lef-files>$(lef)</lef-files>)|' \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(TOP)/hmb_top.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=hmb_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(TOP)/6_final.gds -rd tech_file=$(TOP)/hmb_top.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
 	touch $@
 
 # the top's constraints and taps on its placed database, against the locked limits

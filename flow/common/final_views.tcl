@@ -1,0 +1,45 @@
+# Hand-off views of a routed level for one corner ($VIEW_CORNER), each corner
+# in a session of its own: Liberty and SPEF, and from the slow corner's
+# session the LEF abstract and the netlist
+
+source flow/$::env(BLOCK)/setup.tcl
+set build $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+set input $build/6_final.odb
+
+# The view's SDC has no driving cell, see the constraints.
+set timing_view 1
+set clock_tree_built 1
+source flow/common/open.tcl
+set_propagated_clock [all_clocks]
+set output $build/final
+file mkdir $output
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set name ${design}_[string tolower $corner]
+write_spef $output/$name.spef
+write_timing_model -library_name $name -cell_name $design $output/$name.lib
+
+if {$corner eq "SS"} {
+  # Taps and fillers have no function and stay out of the netlist.
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $output/$design.v
+
+  # LEF abstract
+  # Every routing layer of the level is obstructed over the whole outline,
+  # so that the parent routes only above $max_layer across it. The
+  # obstructions exist in this session only and are not saved.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    if {[$layer getName] eq $max_layer} {
+      break
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $output/$design.lef
+}
