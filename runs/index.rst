@@ -73,3 +73,39 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 12,894
      - 3e0f768
+   * - `Top placement, fourth <top_place.rst>`__ (100 um spine, rows 1 and 3 flipped, scan)
+     - 3_place
+     - +14.3
+     - 0
+     - not run
+     - 582
+     - not run
+     - 12,951
+     - 178184f
+   * - `Top clock tree <top_clock.rst>`__
+     - 4_cts
+     - -33.9
+     - -53.5
+     - +9.8
+     - 678 (with clocks)
+     - not run
+     - 13,888
+     - 178184f
+   * - `Slice routing <slice_route.rst>`__, 104 x 126 um
+     - 5_1_grt
+     - -3.4 (at 4_cts)
+     - not run
+     - +8.3
+     - 2,772 after 5 iterations
+     - not run
+     - not measured
+     - 178184f
+   * - `Slice routing <slice_route.rst>`__, 104 x 134 um
+     - 5_1_grt
+     - -2.3
+     - -8.0
+     - +9.4
+     - 0
+     - 3,579 (third pass, unfinished)
+     - 6,147
+     - 178184f

@@ -131,8 +131,65 @@ shared buses all end, and the data pins of rows 1 and 3 sit at the far end of
 their slices from the relay. Both are floorplan questions, taken up in the
 next run.
 
+Fourth placement, wider spine and flipped rows
+----------------------------------------------
+
+Rows 1 and 3 are now placed flipped north-south (MX in the west column, R180
+in the east), so that their data pins face their relay, and the relay regions
+span the middle 80% of the y range of their slices' pins across the full
+spine. The spine is 100 um wide, from the cut count of the first of these
+runs: 64.2 vertical tracks per um on M3, M5 and M7 in the spine and about
+3,245 on M7 over the slices give, at 70% use, at least 90 um for the worst
+cut of about 6,300 nets. The die is 308.016 x 594 um with the 104 x 126 um
+slice view of that time. All runs used the same netlist as the third
+placement, except that the last one has its scan chains stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine (um)
+     - rows 1 and 3
+     - placed WNS / TNS (ps)
+     - overflow
+     - worst cut (nets)
+   * - third placement
+     - 62
+     - as rows 2 and 4
+     - -56.2 / -130
+     - 457,002
+     - 7,042
+   * - flipped
+     - 62
+     - flipped
+     - -0.2 / -0.2
+     - 232,753
+     - 6,134
+   * - flipped, wide
+     - 100
+     - flipped
+     - +2.8 / 0
+     - 1,481
+     - 6,336
+   * - flipped, wide, scan stitched
+     - 100
+     - flipped
+     - +14.3 / 0
+     - 582
+     - 6,116
+
+.. image:: pictures/top_place_4.png
+   :width: 240
+
+The last run placed 71,511 cells with 12,950.7 um² of cell area and 20,822
+scan flops in eight chains. Its overflow is M6 341, M7 98, M5 69, M3 53, M4 20
+and M2 1. M7 over the slices is still little used, because global routing
+sees M6 there at about 61% of nominal: the via stacks from the M8 straps to
+the slices' M5 straps cut every M6 track under an M8 strap, so few nets can
+turn out of the spine.
+
 Open
 ----
 
-* Placed WNS -56.2 ps against -50 ps, inside relay 3-4.
-* The spine congestion above; clock tree and routing were not run.
+* The power grid's via stacks over the slices block M6; removing some needs
+  an IR check first.

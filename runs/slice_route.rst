@@ -1,0 +1,117 @@
+Slice clock tree and routing
+============================
+
+The slice was taken from placement through scan stitching, its clock tree and
+global routing, first on the 104 x 126 um outline of the placement run and
+then on 104 x 134 um (``make slice-final``, 8 threads, commit 178184f).
+Timing is at SS and FF with estimated parasitics; nothing is extracted yet.
+
+.. image:: pictures/slice_route.png
+   :width: 240
+
+The picture is the globally routed slice on 104 x 134 um. The five register
+files are the grey row at the north-west, the pending table (orange) fills the
+middle, and the ingress (purple) runs along the east edge, where the spine
+pins are.
+
+First outline
+-------------
+
+On 104 x 126 um the clock tree and repair closed (setup -3.4 ps, hold +8.3 ps)
+at 56.7% utilization with 3,976 hold buffers. Global routing did not: after
+five iterations 2,772 gcells overflowed (M2 883, M3 439, M4 1,105, M5 345),
+all in the corner at x 90 to 104, y 100 to 126 where the 290 ``t2s_dat`` pins
+enter. That corner was at 84% density and held 1,364 of the hold buffers,
+which the 0 ps minimum input delay of those ports calls for. After 50
+iterations the router dropped a clock net's routing rule and started over,
+and the run was stopped.
+
+Second outline
+--------------
+
+The outline became 104 x 134 um, sized for 54% routed from the cell area of
+the first run. A 50% partial blockage over an 18 um strip along the
+``t2s_dat`` pins holds the placer back there, and is removed after global
+placement because the detailed placer treats it as hard. Hold repair may use
+the HB delay cells, which cut the hold cells by about a third.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - utilization
+     - SLVT
+   * - placement (ideal clocks)
+     - +0.1 / 0
+     - 
+     - 37,672
+     - 49.4%
+     - 13.5%
+   * - clock tree and repair
+     - -2.3 / -7.6
+     - +9.7
+     - 40,782
+     - 52.6%
+     - 13.0%
+   * - global route and repair
+     - -2.3 / -8.0
+     - +9.4
+     - 41,565
+     - 53.5%
+     - 13.6%
+
+Global routing converged with no overflow. The worst setup path at global
+route runs from the ingress slot select through the pending table's match
+logic into the write-merge buffer's line register.
+
+.. code-block:: text
+
+   Startpoint: u_ingress/select_slot[0]$_SDFF_PN0_
+   Endpoint: u_write_merge/first_line[0]$_DFF_P_
+    348.0 ^ u_ingress/select_slot[0]$_SDFF_PN0_/CLK
+    627.2 v place6906/Y (BUFx10_ASAP7_75t_L)   fanout 20
+    747.0 ^ u_pending_table/_17680_/Y (XOR2x2_ASAP7_75t_R)
+   1257.7 ^ u_write_merge/first_line[0]$_DFF_P_/D
+     -2.3   slack (VIOLATED)
+
+Clock tree
+----------
+
+The register files' clock pins are taken off the net before the tree is
+built, so the tree builder does not give them a late tree of their own, and
+are hung afterwards on the tree net that gives them about 50 ps of lead over
+the mean flop. At the clock-tree stage the flops saw 296 to 375 ps (skew 79
+ps) and the register files 297 to 300 ps. At global route, with the routed
+estimate, the spread grew:
+
+.. code-block:: text
+
+   clock      sinks   count      min     mean      max   spread
+   core_clk   flop     7399    313.7    362.8    447.1    133.4
+   core_clk   macro       5    311.2    316.2    319.9      8.7
+   ring_clk   flop       58     91.1     92.6     93.7      2.6
+   hold buffers 2425, 247.5 um2, 4.03% of cell area
+
+The late flops are the ingress beat groups (``u_ingress/g_slot[0]``, 256 flops
+each behind one clock gate), spread over x 6 to 92 um, since they feed all
+four data register files. One branch wire of that subtree slews to 136 ps. The
+tree builder also pads the ungated branches by about 90 ps to match the
+gated groups, so the insertion delay of 375 to 447 ps is well over the plan's
+289 ps for the slice.
+
+Open
+----
+
+* Detailed routing did not finish in this run: the first pass left 18,571
+  violations after 26 minutes and the second 4,401 after 45; the third was at
+  3,579 when the run ended. Finish, GDS and the routed views have not run.
+* Skew 133 ps at global route against 100 ps, and insertion delay 447 ps
+  against the plan's 289 ps for the slice.
+* The sign-off checks that need the routed database (routing, drc, lvs,
+  corners, parasitics, slack, clocks, electrical, power, ir) have not run.
+  Run on the globally routed database with a scratch configuration, size,
+  structure, equiv, rtl, gatesim (24 of 24), crossings (7 of 7 after five
+  ``[[crossing]]`` entries), placement, grid and macros passed.
