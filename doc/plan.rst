@@ -751,7 +751,7 @@ none of them needs a register.
 Floorplan
 ---------
 
-The die is 270 x 594 um, about twice as tall as wide. The slices fill two
+The die is 308.016 x 626 um, about twice as tall as wide. The slices fill two
 columns at the west and east edges, and the top fills the spine between them,
 the bands at the north and south edges, and the three channels between slice
 rows.
@@ -764,26 +764,39 @@ rows.
      - size (um)
      - contents
    * - north band
-     - 270 x 30
+     - 308 x 30
      - fabric port registers, hash and steer, fabric response arbiter
    * - south band
-     - 270 x 30
+     - 308 x 30
      - link port registers, link arbiters, generation check, BISnp gather
    * - spine
-     - 62 x 534
+     - 100 x 566
      - relays, beat split and line assembly, ring stop, reset
-       synchronizers, clock H-tree branches
+       synchronizers, clock H-tree
    * - slice, eight of them
-     - 104 x 126
-     - two columns of four, rows of 126 um
+     - 104 x 134
+     - two columns of four, rows of 134 um
    * - channels between slice rows
      - 10 um high, three of them
-     - relays 1-2 and 3-4, middle trunk, repeater stations
+     - clock trunk and the wires from the west pins in the middle channel,
+       repeaters
 
-The width is 104 + 62 + 104 = 270 um, and the height is 30 + 4 x 126 + 3 x 10 +
-30 = 594 um. Slice s sits in row s/2 + 1 (row 1 at the north) and column s%2 (0
-west, 1 east). The east column is mirrored about the vertical axis (MY), and
-the pins of each slice face the spine.
+The width is 104 + 100 + 104 = 308 um, rounded up to a whole number of
+0.054 um sites, and the spine takes the extra 0.016 um. The height is 30 + 4 x
+134 + 3 x 10 + 30 = 626 um. The top's floorplan reads the slice size from the
+slice's LEF view and takes the spine width as its one parameter, so the die
+follows the slice outline. Note that the top runs recorded so far (run records
+"Top placement" and "Top clock tree") used views of the earlier 104 x 126 um
+slice, on a die 308.016 x 594 um, and the heights quoted from them refer to
+that die.
+
+Slice s sits in row s/2 + 1 (row 1 at the north) and column s%2 (0 west, 1
+east). The east column is mirrored about the vertical axis, so the pins of
+every slice face the spine. Rows 1 and 3 are also flipped north-south. The data
+buses lie at the north end of the slice's spine-facing edge, so after the flip
+the data pins of all four slices of a relay sit next to the channel that the
+relay straddles. Without it the data buses of rows 1 and 3 entered the spine a
+slice height away from their relay.
 
 .. list-table:: Slice positions
    :header-rows: 1
@@ -796,33 +809,33 @@ the pins of each slice face the spine.
    * - 0
      - 1
      - west
-     - (0, 438)
-     - R0
+     - (0, 462)
+     - MX
    * - 1
      - 1
      - east
-     - (166, 438)
-     - MY
+     - (204.016, 462)
+     - R180
    * - 2
      - 2
      - west
-     - (0, 302)
+     - (0, 318)
      - R0
    * - 3
      - 2
      - east
-     - (166, 302)
+     - (204.016, 318)
      - MY
    * - 4
      - 3
      - west
-     - (0, 166)
-     - R0
+     - (0, 174)
+     - MX
    * - 5
      - 3
      - east
-     - (166, 166)
-     - MY
+     - (204.016, 174)
+     - R180
    * - 6
      - 4
      - west
@@ -831,24 +844,36 @@ the pins of each slice face the spine.
    * - 7
      - 4
      - east
-     - (166, 30)
+     - (204.016, 30)
      - MY
 
-The channels are 10 um high, within the specification's limit of 12 um.
-Relay 1-2 is centred on the channel at y = 433 and relay 3-4 on the channel at
-y = 161. Both spread into the spine above and below their channel. The middle
-channel at y = 297 carries the clock trunk and the wires from the west pins.
+The floorplan script moves each slice by less than a track pitch, so that its
+pins fall on the top's tracks.
+
+Each relay is placed in an exclusive region. In width it spans the spine, less
+a 1 um halo on each side. In height it covers the middle 80% of the y range of
+the slice pins that the relay drives or reads, which are mostly the data buses
+on either side of its channel, so relay 1-2 is centred on the channel at y =
+457 and relay 3-4 on the one at y = 169. A region grows about its middle if it
+cannot hold the relay's cells at 60% density. In the top placement run the
+regions were 159 um tall, from y = 353.4 to 512.7 and from y = 81.4 to 240.6
+on the 594 um die, and after placement they held 13,809 of 13,938 and 14,535
+of 14,558 of the relays' cells.
+
+The channels are 10 um high, within the specification's limit of 12 um. The
+middle channel at y = 313 carries the clock trunk and the wires from the west
+pins.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
 
-In the slice frame (the west column), the spine-facing edge is the east edge at
-x = 104. The five 8.36 x 28.0 um macros sit in a row along the north edge of
-the core, from the outer (west) edge toward the spine. The macro has its pins
-on M4 along one long side, and the macros are placed MY to turn that side
-toward the spine. The gaps between them are pin channels of at least 7 um. We
-round the macro pitch up to three M5 strap pitches (16.2 um), so that the
-straps cross every macro alike, which makes each channel 7.84 um wide.
+In the slice frame (the west column of rows 2 and 4), the spine-facing edge is
+the east edge at x = 104. The five 8.36 x 28.0 um macros sit in a row along
+the north edge of the core, from the outer (west) edge toward the spine. The
+macro has its pins on M4 along one long side, and the macros are placed MY to
+turn that side toward the spine. The gaps between them are pin channels of at
+least 7 um. We round the macro pitch up to three M5 strap pitches (16.2 um), so
+that the straps cross every macro alike, which makes each channel 7.84 um wide.
 
 .. list-table:: Macro row, slice frame
    :header-rows: 1
@@ -858,76 +883,87 @@ straps cross every macro alike, which makes each channel 7.84 um wide.
      - y range (um)
    * - 1
      - 0.49 to 8.85
-     - 97.54 to 125.54
+     - 105.36 to 133.36
    * - 2
      - 16.69 to 25.05
-     - 97.54 to 125.54
+     - 105.36 to 133.36
    * - 3
      - 32.89 to 41.25
-     - 97.54 to 125.54
+     - 105.36 to 133.36
    * - 4
      - 49.09 to 57.45
-     - 97.54 to 125.54
+     - 105.36 to 133.36
    * - 5
      - 65.29 to 73.65
-     - 97.54 to 125.54
+     - 105.36 to 133.36
 
-The core is inset 0.49 um from the outline for the power ring, and the macro
-tops are flush with the top row of the core. The row ends at x = 73.65, which
-leaves about 30 um of logic between the last macro and the spine-facing edge,
-more than the 20 um needed. The whole spine-facing edge is then free for pins.
-A macro has 206 signal pins along its 28 um side. Because the macros block M1
-to M4, these pins leave through the channel on M3 and M5, which offer
-217 + 163 = 380 vertical tracks.
+The core is inset from the outline for the power ring, by 0.486 um in x and
+0.54 um in y (whole sites and rows), and runs from y = 0.54 to 133.38. The
+macros are placed on the M4 track grid, with their tops within one row of the
+top of the core. The row ends at x = 73.65, which leaves about 30 um of logic
+between the last macro and the spine-facing edge, more than the 20 um needed.
+The whole spine-facing edge is then free for pins. A macro has 206 signal pins
+along its 28 um side. Because the macros block M1 to M4, these pins leave
+through the channel on M3 and M5, which offer 217 + 163 = 380 vertical tracks.
 
-Utilization and the outline at freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each ``t2s_dat_`` input gets a port buffer and the hold cells that its 0 ps
+minimum input delay calls for, all next to its pin. On the first outline that
+corner reached 84% density, held 1,364 hold buffers and overflowed by 2,772 in
+global routing (run record "Slice routing"). Global placement therefore keeps
+an 18 um strip along the ``t2s_dat_`` segment (x = 86 um to the core edge, y =
+100.43 um to the top of the core) at 50% density. The blockage is removed
+after global placement, because the detailed placer would treat it as hard.
+
+Utilization and the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed slice must be at 54% utilization, counting standard cells and macros
-over the slice core. An outline sized from the synthesized netlist would come
-out near 65% once built, because scan adds about 12% of cell area and the clock
+over the slice core. An outline sized from the synthesized netlist comes out
+near 65% once built, because scan adds about 12% of cell area and the clock
 tree and hold repair another 8 to 24% on this kit (finding 10 of the Chixoy-HMB
-design review). The first outline was therefore sized as follows.
+design review). The first outline, 104 x 126 um, was sized from estimates. Its
+placement came to 52.7% (run record "Slice placement"), and its clock tree and
+hold repair to 56.7% with 3,976 hold buffers. We sized the present outline from
+that built slice.
 
-.. list-table:: First slice outline
+.. list-table:: Slice outline
    :header-rows: 1
    :widths: 70 30
 
    * - item
-     - area (um²)
-   * - 25,000 cells at 0.18 um² (7,300 flops at 0.29 um², the rest at
-       0.135 um²)
-     - 4,550
-   * - after scan (x 1.12) and tree and repair (x 1.16)
-     - 5,910
-   * - five macros at 8.36 x 28.0 um
-     - 1,170
-   * - total placed area
-     - 7,080
-   * - outline at 54% (104 x 126 um)
-     - 13,104
+     - value
+   * - core of the first outline, 103.03 x 125.01 um
+     - 12,880 um²
+   * - cells and macros after clock tree and hold repair, at 56.7%
+     - 7,300 um²
+   * - core needed at 54%
+     - 13,520 um²
+   * - core height at a core width of 103.03 um
+     - 131.2 um
+   * - outline, rounded up
+     - 104 x 134 um
+   * - core of that outline, 103.03 x 132.84 um
+     - 13,687 um²
 
-The first placement of the full slice (run record "Slice placement") came to
-52.7% with the scan tie cells, and a first clock-tree trial to 59.1%, so this
-outline is about 10% small: the routed target needs a core of about
-14,100 um² (for example 104 x 138 um). At RTL freeze the outline is fixed again from a trial slice that is placed,
-scan-stitched, clock-tree built and hold-repaired. The new area is the cell
-area of the trial plus the macro area, divided by 0.54. The width must still
-take the macro row and 20 um of logic (at least 94 um), the spine-facing edge
-must take the pin segments below (at least 110 um), and the channels stay at 12
-um or less.
+The width stays at 104 um. It must take the macro row and 20 um of logic (at
+least 94 um), and the spine-facing edge must take the pin segments below (at
+least 110 um). After global routing and its repair the slice on this outline
+has 6,146.6 um² of cells and 1,170.4 um² of macros, 53.5% of the core (run
+record "Slice routing"). Hold repair there may use the HB delay cells, which
+cut the number of hold cells by about a third.
 
 Slice pins
 ~~~~~~~~~~
 
-The slice has 920 signal pins, all on the 126 um spine-facing edge, on M4
+The slice has 920 signal pins, all on the 134 um spine-facing edge, on M4
 (pitch 0.048 um). The two data buses sit at the north end next to the macros
-on alternate tracks, the clock pin at mid-edge where the H-tree leaf arrives,
-and the narrower interfaces on every third track. The spare length of the edge
-is shared out at the south end of each segment, so a segment can grow without
-moving the others. The table is the one that the slice floorplan script
-places; the mirror of the east column keeps the y order, so the pin order is
-the same in all eight positions.
+on alternate tracks, the clock pin at mid-edge (y = 67.02) where the H-tree
+leaf arrives, and the narrower interfaces on every third track. The spare
+length of the edge is shared out at the south end of each segment, so a
+segment can grow without moving the others. The table is the one that the
+slice floorplan script places and reports. The pin order along the edge is the
+same in all eight positions, read from the north in rows 2 and 4 and from the
+south in the flipped rows 1 and 3.
 
 .. list-table:: Spine-facing edge, north to south, slice frame
    :header-rows: 1
@@ -939,90 +975,90 @@ the same in all eight positions.
      - pitch (um)
      - capacity
    * - ``t2s_dat_``
-     - 125.48 to 94.38
+     - 133.50 to 100.43
      - 290
      - 0.096
-     - 319
+     - 340
    * - ``s2t_dat_``
-     - 94.33 to 63.23
+     - 100.38 to 67.31
      - 290
      - 0.096
-     - 319
+     - 340
    * - ``core_clk``, five clear tracks each side
-     - 63.18 to 62.12
+     - 67.26 to 66.16
      - 1
-     - 
-     - 1
+     -
+     - 4
    * - ``core_rst_n``
-     - 62.08 to 61.45
+     - 66.11 to 65.44
      - 1
      - 0.144
      - 1
    * - ``t2s_req_``
-     - 61.40 to 51.42
+     - 65.39 to 54.78
      - 60
      - 0.144
-     - 66
+     - 70
    * - ``t2s_rsp_``
-     - 51.37 to 49.02
+     - 54.73 to 52.24
      - 12
      - 0.144
-     - 13
+     - 14
    * - ``t2s_snp_``
-     - 48.97 to 39.18
+     - 52.19 to 41.72
      - 59
      - 0.144
-     - 65
+     - 69
    * - ``t2s_credit_*``
-     - 39.13 to 38.22
+     - 41.68 to 40.67
      - 3
      - 0.144
-     - 3
+     - 4
    * - ``s2t_req_``
-     - 38.17 to 29.15
+     - 40.62 to 31.02
      - 54
      - 0.144
-     - 59
+     - 63
    * - ``s2t_rsp_``
-     - 29.10 to 26.27
+     - 30.97 to 27.95
      - 15
      - 0.144
-     - 16
+     - 18
    * - ``s2t_snp_``
-     - 26.22 to 23.24
+     - 27.90 to 24.73
      - 16
      - 0.144
-     - 17
+     - 19
    * - ``s2t_credit_*``
-     - 23.20 to 22.43
+     - 24.68 to 23.87
      - 2
      - 0.144
      - 2
    * - scan
-     - 22.38 to 19.21
+     - 23.82 to 20.46
      - 17
      - 0.144
-     - 19
+     - 20
    * - ``ring_rst_n``
-     - 19.16 to 18.54
+     - 20.41 to 19.74
      - 1
      - 0.144
      - 1
    * - ``ring_clk``, five clear tracks each side
-     - 18.49 to 17.44
+     - 19.69 to 18.59
      - 1
-     - 
-     - 1
+     -
+     - 4
    * - ``ring_in_``
-     - 17.39 to 9.18
+     - 18.54 to 9.80
      - 49
      - 0.144
-     - 54
+     - 57
    * - ``ring_out_``
-     - 9.13 to 0.92
+     - 9.76 to 1.02
      - 49
      - 0.144
-     - 54
+     - 57
 
 .. list-table:: Slice pins by interface
    :header-rows: 1
@@ -1095,197 +1131,110 @@ Top pins
    * - west
      - clocks, resets, scan (21), ``ring_in_``, ``ring_out_`` (98)
      - 119
-     - M6 at 0.128 um, 16 um centred on y = 297
+     - M6 at 0.128 um, 15.4 um around ``core_clk``
 
-``core_clk`` sits at y = 297, the centre of the middle channel, where the
-H-tree trunk starts. The west pins lie over the west slices' edge on M6, which
-belongs to the top, and their wires run east along the middle channel.
+``core_clk`` sits at y = 313, the centre of the middle channel, where the
+H-tree trunk starts. The ring pins lie north of it and the reset and scan pins
+south, each group keeping four tracks clear of the clock. The west pins lie
+over the west slices' edge on M6, which belongs to the top, and their wires run
+east along the middle channel.
 
 Spine tracks
 ~~~~~~~~~~~~
 
 Vertical wires in the top run on M3 and M5 inside the spine and on M7 across
-the whole die, since the top owns M7 over the slices. The technology LEF gives
-pitches of 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7. At no more than
-70% use that gives the following tracks at any horizontal cut.
+the whole die, since the top owns M7 over the slices. The spine is as wide as
+its worst horizontal cut needs. We counted the nets that cross a cut from their
+bounding boxes in the placed top with flipped rows and a 62 um spine. The worst
+cut lay at the north face of relay 3-4, where the slice buses of rows 3 and 4
+run along the spine to the relay beside the shared buses. The middle channel,
+which only the shared buses cross, carried fewer.
 
-.. list-table:: Vertical tracks at a cut
+.. list-table:: Nets at a horizontal cut
+   :header-rows: 1
+
+   * - cut
+     - spine
+     - nets
+   * - north face of relay 3-4 (y = 245 on the 594 um die)
+     - 62 um
+     - about 6,300
+   * - middle channel
+     - 62 um
+     - about 4,500
+   * - worst cut
+     - 100 um
+     - 6,116
+
+.. list-table:: Vertical tracks at a cut, 100 um spine
    :header-rows: 1
 
    * - layer
-     - width used (um)
      - pitch (um)
+     - tracks per um
      - tracks
-     - at 70%
-   * - M3
-     - 62 (spine)
+   * - M3, spine
      - 0.036
-     - 1,722
-     - 1,205
-   * - M5
-     - 62 (spine)
+     - 27.8
+     - 2,778
+   * - M5, spine
      - 0.048
-     - 1,291
-     - 903
-   * - M7
-     - 270 (die)
+     - 20.8
+     - 2,083
+   * - M7, spine
      - 0.064
-     - 4,218
-     - 2,952
+     - 15.6
+     - 1,563
+   * - M7, over the slices (208 um)
+     - 0.064
+     - 15.6
+     - 3,250
+   * - total
+     -
+     -
+     - 9,674
 
-The signals that cross a cut depend on where it lies. Between a band and the
-nearer relay only two line buses run. Between the relays all four run, with the
-header, snoop and credit buses. Next to a relay, each of its two neighbouring
-rows adds the buses of its two slices, 801 core signals per slice (its 920 pins
-less ring, scan, clocks and resets), which run along the spine to the relay.
-The worst cuts are therefore at the faces of the relays, not in the middle
-channel. Each count below also includes the ring hops that cross the cut (49
-wires each), 24 scan wires, 3 reset and scan enable wires and 4 clock tracks.
-These counts predate the relays' own output buses to the bands, which add a
-line bus to every cut between a relay and the nearer band, and the tables are
-being redone from the placed netlist.
+The spine gives 64.2 tracks per um on M3, M5 and M7 together. At no more than
+70% use a spine of width W carries 0.7 x (64.2 W + 3,250) nets, and 6,300 nets
+need W of at least 90 um. We took 100 um, which gives 6,772 tracks at 70%. The
+worst cut of the 100 um placement (6,116 nets) uses 63% of the tracks.
 
-.. list-table:: Signals per cut
-   :header-rows: 1
-   :widths: 26 12 10 12 10 10 10
+The M7 tracks over the slices are worth less than the count suggests. A net
+reaches them from the spine on M6, and global routing sees M6 over the slices
+at about 61% of its nominal capacity, because the via stacks from the M8
+straps to the slices' M5 straps cut every M6 track under an M8 strap. Few nets
+therefore leave the spine, and most of the overflow that remains is on M6.
 
-   * - cut
-     - line buses
-     - headers
-     - slice buses
-     - credits
-     - ring
-     - total
-   * - north band edge
-     - 1,166
-     - 0
-     - 0
-     - 10
-     - 0
-     - 1,207
-   * - row 1 at relay 1-2
-     - 1,166
-     - 0
-     - 1,602
-     - 10
-     - 98
-     - 2,907
-   * - row 2 at relay 1-2
-     - 2,324
-     - 144
-     - 1,602
-     - 12
-     - 98
-     - 4,211
-   * - middle channel
-     - 2,324
-     - 144
-     - 0
-     - 12
-     - 49
-     - 2,560
-   * - row 3 at relay 3-4
-     - 2,324
-     - 144
-     - 1,602
-     - 12
-     - 98
-     - 4,211
-   * - row 4 at relay 3-4
-     - 1,158
-     - 144
-     - 1,602
-     - 14
-     - 98
-     - 3,047
-   * - south band edge
-     - 1,158
-     - 144
-     - 0
-     - 14
-     - 0
-     - 1,347
-
-We put the shared buses, the headers and the clock on M7, because they run
-furthest. The slice buses and the rest use M3 and M5 in the spine, shared so
-that both layers are equally full.
-
-.. list-table:: Track use per cut
+.. list-table:: Global routing overflow after placement, by floorplan
    :header-rows: 1
 
-   * - cut
-     - M7
-     - M7 use
-     - M5
-     - M3
-     - M3 and M5 use
-     - closes
-   * - north band edge
-     - 1,170
-     - 28%
-     - 16
-     - 21
-     - 1%
-     - yes
-   * - row 1 at relay 1-2
-     - 1,170
-     - 28%
-     - 744
-     - 993
-     - 58%
-     - yes
-   * - row 2 at relay 1-2
-     - 2,472
-     - 59%
-     - 745
-     - 994
-     - 58%
-     - yes
-   * - middle channel
-     - 2,472
-     - 59%
-     - 38
-     - 50
-     - 3%
-     - yes
-   * - row 3 at relay 3-4
-     - 2,472
-     - 59%
-     - 745
-     - 994
-     - 58%
-     - yes
-   * - row 4 at relay 3-4
-     - 1,306
-     - 31%
-     - 746
-     - 995
-     - 58%
-     - yes
-   * - south band edge
-     - 1,306
-     - 31%
-     - 18
-     - 23
-     - 1%
-     - yes
+   * - spine
+     - rows 1 and 3
+     - overflow
+   * - 62 um
+     - as rows 2 and 4
+     - 457,002
+   * - 62 um
+     - flipped
+     - 232,753
+   * - 100 um
+     - flipped
+     - 582
 
-All cuts close at 59% or less on each layer, and the spine stays at 62 um. The
-tightest cuts are the relay faces in rows 2 and 3, with 480 M7, 158 M5 and 211
-M3 tracks to spare under the 70% line. The relay logic needs part of M3 in the
-spine at these same cuts. If the top placement run shows that it needs more
-than the 30% left, slice bus wires move first to M7 over the slices' inner
-edges, which has 480 tracks free. Only beyond that would the spine be widened,
-by about 10 um for each further 240 signals (M5 at 70% and M3 at 35% give 24
-tracks per um).
+On the 100 um spine with flipped rows the top placed at +14.3 ps WNS and 0 TNS
+at SS (run record "Top placement"), and its 582 overflows were on M6 (341), M7
+(98), M5 (69), M3 (53), M4 (20) and M2 (1). The worst placed path runs inside
+relay 1-2, from the grant of its response arbiter to the fabric response
+register.
 
 Clocking
 --------
 
 The top builds ``core_clk`` as a scripted H-tree on M6 and M7, from the west
 pin to one clock pin on the spine-facing edge of each slice. The die is
-symmetric about the middle channel, which gives all eight paths the same
-length.
+symmetric about the middle channel, and every slice's clock pin sits 67 um
+above its lower edge in either orientation, which gives all eight paths the
+same length.
 
 .. list-table:: H-tree segments
    :header-rows: 1
@@ -1297,51 +1246,74 @@ length.
      - length (um)
    * - trunk
      - M6
-     - west pin (0, 297) to spine centre (135, 297), along the middle channel
-     - 135
+     - west pin (0, 313) to spine centre (154, 313), along the middle channel
+     - 154
    * - branches
      - M7
-     - spine centre to the half points at y = 433 and y = 161, in the relay
+     - spine centre to the half points at y = 457 and y = 169, in the relay
        channels
-     - 136
+     - 144
    * - row branches
      - M7
-     - half points to the row points at y = 501, 365, 229 and 93
-     - 68
+     - half points to the row points at y = 529, 385, 241 and 97
+     - 72
    * - leaves
      - M6
-     - row points to the slice clock pins at x = 104 and x = 166
-     - 31
+     - row points to the slice clock pins at x = 104 and x = 204
+     - 50
    * - pin to any slice pin
      -
      -
-     - 370
+     - 420
 
-Buffers are placed by script in the middle channel, the spine and the relay
-channels, never inside a slice. Each row point also drives the spine tap for
-that row's top logic, and the row points of rows 1 and 4 feed the north and
-south bands. The spine taps are balanced to the slice latency that the timing
-views of the slice give. A boundary path then sees only the difference between
-the two local trees.
+All tree buffers are LVT, which takes about a tenth off their delay, and are
+placed by script on the spine's centre line: a BUFx24 root at the west pin, a
+BUFx24 for each branch at the spine centre and a BUFx16f at each half point.
+Each row point has a BUFx16f leaf for the row's two slice pins, a BUFx12f tap
+for the row's registers and a BUFx12f tap for its clock gates. The H-tree nets
+get double width and spacing. Registers and clock gates belong to the row
+point whose zone holds them, which reaches halfway to the neighbouring row
+points, and rows 1 and 4 take the bands. The tree builder then works only below
+the register taps, behind the clock gates and on ``ring_clk``. A clock gate
+hangs directly on its gate tap, because the tree behind it adds latency of its
+own. A gate whose registers span more than 150 um is split in two, one copy for
+each half, because the tree builder would otherwise clone it and leave the
+clone without a tree.
+
+Every group is then balanced to the latest one. The slices' group arrives at
+the mean of their pins plus the slice latency from the slice's timing view
+(the mean of its shortest and longest clock tree path). Chains of BUFx4 delay
+buffers go ahead of each register tap, each clock gate and the four leaves
+until every group's mean arrival meets the latest. A boundary path then sees
+only the difference between the two local trees.
 
 .. list-table:: Clock budgets, at SS with the 5% late derate
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 20 36
 
    * - budget
      - value
+     - measured
    * - ``core_clk`` pin to any slice clock pin
      - 273 ps (260 ps before derate)
+     - 236.8 ps
    * - slice clock pin to any flop or macro clock pin
      - 289 ps (275 ps before derate)
+     - 375.4 ps at the slice's clock-tree stage, 447.1 ps at global route
    * - margin for the error of the slice views
      - 28 ps
+     -
    * - insertion delay limit
      - 590 ps
+     - 579.8 ps at the top's registers, about 598 ps at the slices' (pin
+       and view)
    * - spread of arrivals at the eight slice clock pins
      - 15 ps
+     - 0.7 ps
    * - skew over all flops, flat
      - 100 ps
+     - not measured, 95.8 ps over the top's registers and 79.2 ps within
+       the slice at its clock-tree stage
 
 The budgets are set in derated terms (273 + 289 + 28 = 590 ps), because a raw
 budget loses its margin to the 5% derate (finding 11 of the Chixoy-HMB design
@@ -1350,11 +1322,33 @@ review). The slice views are written one corner per session from an SDC without
 the slice, the port registers are kept within 30 ps of the mean clock arrival,
 because the port budgets count from that mean.
 
+The measured figures are at placement parasitics. The top's come from the run
+record "Top clock tree", on the 594 um die, where the slice pins arrived at
+236.2 to 236.8 ps and the top's registers at 484.0 to 579.8 ps. The balance
+converged in two passes with 166 delay buffers, none of them on the leaves. The
+slice view of that run gave a tree of 284 to 361 ps (mean 322.7 ps), so the
+latest slice register sees about 598 ps from the ``core_clk`` port, 8 ps over
+the limit. The H-tree keeps 36 ps of its budget, and the excess lies in the
+slice's own tree. On the 134 um outline that tree reaches 296 to 375 ps at its
+clock-tree stage and 314 to 447 ps at global route (run record "Slice
+routing"), which would put the slice registers at about 612 ps. Its latest
+flops are the ingress beat groups, 256 flops behind one clock gate each and
+spread over most of the slice's width, and the tree builder pads the ungated
+branches by about 90 ps to match them. In the first global route of the top the
+trunk went on M6 and the branches and row branches on M7, but the leaves went
+to M2 and M4.
+
 The macro has only a typical Liberty view. It gets the 10% derate for such
-views and asks for 50 ps of hold on each input. We tap the five macro clock
-pins about 50 ps ahead of the registers that feed them. That covers the hold
-without delay cells on 206 inputs per macro, at the cost of 50 ps of setup on
-paths into the macros.
+views and asks for 50 ps of hold on each input. We take the five register
+files' clock pins off ``core_clk`` before the slice's tree is built, because
+the tree builder would otherwise put them on a late tree of their own (345 ps
+of skew in the first trial). Once the tree is built, a BUFx12 below the middle
+of the macro row drives one BUFx12 below the clock pins of each register file,
+and the branch hangs on the tree net that puts those pins about 50 ps ahead of
+the mean flop. That covers the hold without delay cells on 206 inputs per
+macro, at the cost of 50 ps of setup on paths into the macros. At the slice's
+clock-tree stage the register files arrived at 296.6 to 300.3 ps against a
+mean flop arrival of 345.4 ps (run record "Slice routing").
 
 ``ring_clk`` has a separate tree, built by clock tree synthesis in the top and
 in each slice from the west pin. As it is asynchronous to ``core_clk``, its
@@ -1368,8 +1362,9 @@ The OCV costs about 12 ps, and with the 8 ps hold uncertainty and the leaf
 spread a boundary path needs about 35 ps beyond the hold time of the receiving
 register. A relay launches with 39 ps of clock to output, which spares most
 boundary paths any repair. Hold buffers go on the shortest runs, in the spine,
-and must stay under 8% of cell area. SLVT cells must stay under 25% of all
-cells.
+and must stay under 8% of cell area. The top clock tree run added 3,543 of them
+(1.9% of cell area), and the slice came to 4.0% at global route. SLVT cells
+must stay under 25% of all cells.
 
 Power
 -----
@@ -1443,30 +1438,38 @@ Clock gates use ``hmb_clock_gate``, whose test enable is ``scan_en``. That
 holds all gates open in shift mode. Crossings between ``ring_clk`` and
 ``core_clk`` exist only inside the ring stops, through ``hmb_sync``.
 
-Each level has eight scan chains, stitched by clock domain. The die joins chain
-k of the top and of each slice in series, in the order top, slice 0 and on to
-slice 7, which gives the die eight chains as well. A lockup latch sits at each
-boundary between segments on different clock trees, which is at the end of each
-segment of a level. The ring flops of each level form a separate segment at the
-end of chain 7 of that level, behind a lockup latch.
+Each level has eight scan chains, stitched by location after global placement.
+The flops of each clock domain are ordered in strips of whole rows, alternately
+west to east and east to west, and cut into chains of equal length. The strip
+height follows the mean spacing of the flops, which gave eight rows in the
+slice and nine in the top. A lockup latch (DLLx1), clocked like the last flop
+of its segment, ends every segment. The ring flops of each level form their own
+segment at the end of chain 7 of that level. The die joins chain k of the top
+and of each slice in series, in the order top, slice 0 and on to slice 7, which
+gives the die eight chains as well.
 
-.. list-table:: Scan chain lengths, estimated
+.. list-table:: Scan chain lengths
    :header-rows: 1
+   :widths: 20 25 55
 
    * - segment
-     - flops per chain
+     - planned
      - measured
-   * - slice (about 7,300 flops over eight chains)
-     - about 910
-     - to be filled from the first synthesis
-   * - top (about 24,000 flops over eight chains)
-     - about 3,000
-     - to be filled from the first synthesis
+   * - slice
+     - 7,300 flops, about 910 a chain
+     - 7,457 flops, 933 in chain 0 and 932 in chains 1 to 7, where chain 7
+       holds 874 core and 58 ring flops
+   * - top
+     - 24,000 flops, about 3,000 a chain
+     - 20,822 flops, 2,603 in chains 0 to 5 and 2,602 in chains 6 and 7,
+       where chain 7 holds 2,541 core and 61 ring flops
    * - die chain (top and eight slices)
      - about 10,300
-     - to be filled from the first synthesis
+     - 10,067 in chain 0 (2,603 + 8 x 933), 10,058 to 10,059 in the others
 
-A die chain of that length shifts in about 103 us at 100 MHz.
+The slice figures are from the run record "Slice routing" and the top's from
+the run record "Top placement". The longest die chain shifts in about 101 us
+at 100 MHz.
 
 Cell estimates
 --------------
@@ -1552,5 +1555,5 @@ cells. The first synthesis gave 51,036 logic cells (run record "Top
 placement"). The top now loads its wide registers through clock gates instead
 of hold muxes and stores them inverted for the QN-only flops, and it
 synthesizes to 40,677 logic cells, although it has about 2,500 more registers
-than then. Its outline is not at risk, because the top has about 55,000 um² of
+than then. Its outline is not at risk, because the top has about 81,000 um² of
 area and the width of the spine is set by its tracks.
