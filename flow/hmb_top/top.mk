@@ -10,14 +10,15 @@ TOP_SETUP := flow/hmb_top/setup.tcl flow/hmb_top/libs.tcl
 TOP_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
-# The slice enters by the content of its views and of its GDS, so that
-# routed views from the slice flow start the top again.
-TOP_SLICE_VIEWS := $(wildcard $(SLICE)/views/hmb_slice.lef $(SLICE)/views/hmb_slice_*.lib)
+# The slice enters by the key of its views and by the content of its GDS.
+# The views are not read by content here: on a clean checkout they do not
+# exist yet when make computes the keys, which would start the top again on
+# the next make.
 TOP_SLICE_GDS := $(SLICE)/6_final.gds
 TOP_GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_SLICE_GDS)
 
-TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl $(TOP_SETUP) $(TOP_SLICE_VIEWS))
+TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl $(TOP_SETUP))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_SETUP) flow/hmb_top/floorplan.tcl flow/scan_swap.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl)
 TOP_PLACE_KEY := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/place.tcl flow/common/reports.tcl)
 TOP_CTS_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/clock.tcl flow/common/reports.tcl)
