@@ -109,3 +109,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 3,579 (third pass, unfinished)
      - 6,147
      - 178184f
+   * - `Top placement, fifth <top_place.rst>`__ (104 x 134 um slice, 308 x 626 um die)
+     - 3_place
+     - +1.1
+     - 0
+     - not run
+     - 431
+     - not run
+     - 13,478
+     - b8ec351

@@ -188,6 +188,26 @@ sees M6 there at about 61% of nominal: the via stacks from the M8 straps to
 the slices' M5 straps cut every M6 track under an M8 strap, so few nets can
 turn out of the spine.
 
+Fifth placement, on the 104 x 134 um slice
+------------------------------------------
+
+With the slice's outline at 104 x 134 um the die becomes 308.016 x 626 um. The
+top was placed again from a clean checkout of commit b8ec351 (``make
+top-place`` after ``make ci``), so that its figures belong to the committed
+flow. Placed WNS is +1.1 ps with TNS 0 at SS, 76,476 cells with 13,478 um² of
+cell area, and global routing overflows by 431 (M6 282, M7 72, M5 37, M3 24,
+M4 16), against 582 on the 594 um die. The worst path stays inside relay 1-2,
+from its line arbiter's grant to its line register.
+
+.. image:: pictures/top_place_5.png
+   :width: 240
+
+.. code-block:: text
+
+   Startpoint: u_relay_rows_1_2/u_line_arbiter.grant[0]$_SDFF_PN0_
+   Endpoint: u_relay_rows_1_2/line_word_n[381]$_DFF_P_
+                               1.1   slack (MET)
+
 Open
 ----
 
