@@ -24,7 +24,7 @@ write_timing_model -library_name $name -cell_name $design $output/$name.lib
 
 if {$corner eq "SS"} {
   # Taps and fillers have no function and stay out of the netlist.
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $output/$design.v
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $output/$design.v
 
   # LEF abstract
   # Every routing layer of the level is obstructed over the whole outline,

@@ -11,8 +11,11 @@ source flow/common/reports.tcl
 source flow/common/clock_report.tcl
 set_propagated_clock [all_clocks]
 
-# Filler cells carry the rails only, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells carry the rails only, so they go in after routing. Each
+# threshold flavour needs its own, or the gaps beside L and SL cells stay
+# open (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
