@@ -118,3 +118,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 13,478
      - b8ec351
+   * - `Slice routing <slice_route.rst>`__, detailed route and finish
+     - 6_final
+     - -21.9
+     - -757.7
+     - +4.3
+     - 0
+     - 0 (router)
+     - 6,147
+     - 680e298

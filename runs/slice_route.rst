@@ -102,14 +102,42 @@ tree builder also pads the ungated branches by about 90 ps to match the
 gated groups, so the insertion delay of 375 to 447 ps is well over the plan's
 289 ps for the slice.
 
+Detailed routing and finish
+---------------------------
+
+A second run of ``make slice-final`` from the globally routed database (8
+threads) routed the slice clean: the router reached 0 violations in 2 h 39 min
+(18,571 after the first pass, 4,401 after the second, 167 by the fourth), at a
+peak of 15.9 GB. The finish stage first stopped on DPL-0050, since only the
+RVT fillers were offered; with the fillers of every flavour (commit 680e298)
+it wrote the final database, the GDS and the routed views (LEF, netlist, and
+Liberty and SPEF for SS, TT and FF, each corner in a session of its own).
+
+.. image:: pictures/slice_final.png
+   :width: 240
+
+On the extracted parasitics the slice has setup WNS -21.9 ps and TNS -757.7
+ps at SS, and hold +4.3 ps. The worst path runs from the pending table's merge
+flag through the match logic to the request address register of the egress.
+The clock spread over the flops came back to 107.5 ps (flops 293.8 to 401.3
+ps, register files 294.3 to 297.7 ps). The electrical report lists 46 max-slew
+violations, the worst 287 ps against 250 ps on ingress beat data inputs.
+
+.. code-block:: text
+
+   clock      sinks   count      min     mean      max   spread
+   core_clk   flop     7399    293.8    339.1    401.3    107.5
+   core_clk   macro       5    294.3    296.3    297.7      3.4
+   ring_clk   flop       58     85.7     87.2     88.3      2.6
+   hold buffers 2425, 247.5 um2, 4.03% of cell area
+
 Open
 ----
 
-* Detailed routing did not finish in this run: the first pass left 18,571
-  violations after 26 minutes and the second 4,401 after 45; the third was at
-  3,579 when the run ended. Finish, GDS and the routed views have not run.
-* Skew 133 ps at global route against 100 ps, and insertion delay 447 ps
-  against the plan's 289 ps for the slice.
+* Setup -21.9 ps, TNS -757.7 ps and 46 slew violations on the routed slice,
+  for an ECO stage.
+* Skew 107.5 ps routed against 100 ps, and insertion delay 401 ps against the
+  plan's 289 ps for the slice.
 * The sign-off checks that need the routed database (routing, drc, lvs,
   corners, parasitics, slack, clocks, electrical, power, ir) have not run.
   Run on the globally routed database with a scratch configuration, size,
