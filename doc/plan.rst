@@ -369,12 +369,25 @@ either kind.
 Each port register in the bands (``hmb_output_stage``) takes words from both
 relays over valid and ready, with the ready held in a register of the band.
 From the valid and more bits of the two relays it works out which of them will
-hold a word in the next cycle, alternates between them when both will, and
-raises the ready of the one it picks. A word is handed over in a cycle in which
-its valid and ready are both high. A word that arrives while the pins stall
-waits in a skid register, and no ready is raised until the skid register has
-emptied. Every path across the spine therefore starts at a register and ends at
-one after at most the load logic of the receiving side.
+hold a word when its grant comes due, alternates between them when both will,
+and raises the ready of the one it picks. A word is handed over in a cycle in
+which its valid and ready are both high.
+
+The M2S Req port works one cycle ahead. Its relays see the ready in the cycle
+in which it is raised, and a word that arrives while the pins stall waits in
+one skid register. The RwD and fabric response ports carry whole lines, and
+their readies would otherwise reach the clock gates and the wide selects of a
+relay across the die in one cycle. Their relays register the ready before
+use, so these ports grant two cycles ahead and keep two skid registers, a
+queue for the words already granted when the pins stall. The "more" field of
+a relay has three bits for this: an item waits behind the output register, a
+line has its first beat in, and there are two or more of these. A relay that
+is sure to have a word gets the grant first, and one that may have a word only
+when the other is not sure. The skid registers load whenever a word may arrive
+and they are the tail, and the queue state records whether the word was kept,
+so only the port register's clock gate sees the pins. Every path across the
+spine therefore starts at a register and ends at one after at most the load
+logic of the receiving side.
 
 The relays return the slices' output credits. A slice gets its request credit
 back on ``t2s_credit_req`` when its write line enters the RwD register, and

@@ -214,7 +214,8 @@ module hmb_bisnp
     .request_hold    (source_hold),
     .request_advance (source_advance),
     .advance         (send),
-    .grant           (grant)
+    .grant           (grant),
+    .grant_next      ()
   );
 
   assign send = (|source_ready) & port_ready;
@@ -241,11 +242,11 @@ module hmb_bisnp
     .rst_n      (reset_n),
     .scan_en    (scan_en),
     .near_valid (|source_ready),
-    .near_more  (1'b1),
+    .near_more  (3'b001),
     .near_data  (send_bitag),
     .near_ready (port_ready),
     .far_valid  (1'b0),
-    .far_more   (1'b0),
+    .far_more   (3'b000),
     .far_data   ('0),
     .far_ready  (),
     .out_valid  (m2s_birsp_valid),

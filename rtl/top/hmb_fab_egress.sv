@@ -8,7 +8,7 @@ module hmb_fab_egress
 
   // relay 1-2, next to this band
   input  logic                      near_valid,
-  input  logic                      near_more,
+  input  logic [2:0]                near_more,
   input  logic [FABRIC_ID_BITS-1:0] near_id,
   input  logic                      near_write,
   input  logic                      near_error,
@@ -17,7 +17,7 @@ module hmb_fab_egress
 
   // relay 3-4
   input  logic                      far_valid,
-  input  logic                      far_more,
+  input  logic [2:0]                far_more,
   input  logic [FABRIC_ID_BITS-1:0] far_id,
   input  logic                      far_write,
   input  logic                      far_error,
@@ -43,7 +43,8 @@ module hmb_fab_egress
   localparam int WIDTH = FABRIC_ID_BITS + 2 + LINE_BITS;
 
   hmb_output_stage #(
-    .WIDTH (WIDTH)
+    .WIDTH      (WIDTH),
+    .LATE_READY (1'b1)
   ) u_port (
     .clk        (core_clk),
     .rst_n      (reset_n),

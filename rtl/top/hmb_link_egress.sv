@@ -11,14 +11,14 @@ module hmb_link_egress
 
   // relay 3-4, next to this band
   input  logic                       near_header_valid,
-  input  logic                       near_header_more,
+  input  logic [2:0]                 near_header_more,
   input  logic [SLICE_BITS-1:0]      near_header_slice,
   input  logic [ENTRY_BITS-1:0]      near_header_entry,
   input  logic [ADDR_BITS-1:0]       near_header_addr,
   output logic                       near_header_ready,
 
   input  logic                       near_line_valid,
-  input  logic                       near_line_more,
+  input  logic [2:0]                 near_line_more,
   input  logic [SLICE_BITS-1:0]      near_line_slice,
   input  logic [ENTRY_BITS-1:0]      near_line_entry,
   input  logic [ADDR_BITS-1:0]       near_line_addr,
@@ -28,14 +28,14 @@ module hmb_link_egress
 
   // relay 1-2
   input  logic                       far_header_valid,
-  input  logic                       far_header_more,
+  input  logic [2:0]                 far_header_more,
   input  logic [SLICE_BITS-1:0]      far_header_slice,
   input  logic [ENTRY_BITS-1:0]      far_header_entry,
   input  logic [ADDR_BITS-1:0]       far_header_addr,
   output logic                       far_header_ready,
 
   input  logic                       far_line_valid,
-  input  logic                       far_line_more,
+  input  logic [2:0]                 far_line_more,
   input  logic [SLICE_BITS-1:0]      far_line_slice,
   input  logic [ENTRY_BITS-1:0]      far_line_entry,
   input  logic [ADDR_BITS-1:0]       far_line_addr,
@@ -101,7 +101,8 @@ module hmb_link_egress
   logic [SLICE_BITS + ENTRY_BITS-1:0] rwd_index;
 
   hmb_output_stage #(
-    .WIDTH (RWD_WIDTH)
+    .WIDTH      (RWD_WIDTH),
+    .LATE_READY (1'b1)
   ) u_rwd_port (
     .clk        (core_clk),
     .rst_n      (reset_n),

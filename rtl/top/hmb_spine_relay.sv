@@ -5,7 +5,10 @@
 // per slice column, drive the slices' beat ports, so no logic sits between a
 // relay register and a slice pin. Going up, it keeps one M2S item and one
 // fabric response per slice, and moves them in round robin into its own
-// output registers, which the band ports empty with registered readies.
+// output registers. A band port empties the line and response registers with
+// a ready that the relay registers before use, so the far band's ready
+// reaches no clock gate or wide select here in the cycle that it crosses the
+// spine.
 module hmb_spine_relay
   import hmb_pkg::*;
 #(
@@ -92,16 +95,17 @@ module hmb_spine_relay
   output logic                              link_request_out,
   output logic                              link_token_out,
 
-  // output registers toward the band ports; "more" says that another item
-  // waits here for the register
+  // Output registers toward the band ports. Bit 0 of "more" says that an
+  // item waits here for the register, bit 1 that a line has its first beat
+  // in, and bit 2 that there are two or more of these.
   output logic                              header_valid,
-  output logic                              header_more,
+  output logic [2:0]                        header_more,
   output logic [SLICE_BITS-1:0]             header_slice,
   output logic [ENTRY_BITS-1:0]             header_entry,
   output logic [ADDR_BITS-1:0]              header_addr,
   input  logic                              header_ready,
   output logic                              line_valid,
-  output logic                              line_more,
+  output logic [2:0]                        line_more,
   output logic [SLICE_BITS-1:0]             line_slice,
   output logic [ENTRY_BITS-1:0]             line_entry,
   output logic [ADDR_BITS-1:0]              line_addr,
@@ -109,7 +113,7 @@ module hmb_spine_relay
   output logic [LINE_BYTES-1:0]             line_be,
   input  logic                              line_ready,
   output logic                              response_valid,
-  output logic                              response_more,
+  output logic [2:0]                        response_more,
   output logic [FABRIC_ID_BITS-1:0]         response_id,
   output logic                              response_write,
   output logic                              response_error,
@@ -175,6 +179,18 @@ module hmb_spine_relay
     return hit;
   endfunction
 
+  function automatic logic two_or_more(input logic [LOCAL-1:0] bits);
+    logic seen;
+    logic found;
+    seen = 1'b0;
+    found = 1'b0;
+    for (int index = 0; index < LOCAL; index++) begin
+      found = found | (seen & bits[index]);
+      seen = seen | bits[index];
+    end
+    return found;
+  endfunction
+
   function automatic logic [SLICE_BITS-1:0] slice_of_grant(input logic [LOCAL-1:0] grant);
     logic [SLICE_BITS-1:0] slice;
     slice = '0;
@@ -190,15 +206,23 @@ module hmb_spine_relay
   // the token passes every relay after the last line of one class and before
   // the first of the other. Following it here gives the shared data register
   // a select from a local register rather than from the other relay's valid.
-  logic carry_request;
+  // Wide selects here take one copy of their register per 64 bits, so that
+  // each copy drives a short net. The keep attribute stops synthesis from
+  // merging the copies again.
+  localparam int GROUP_BITS = 64;
+  localparam int LINE_GROUPS = LINE_BITS / GROUP_BITS;
+  localparam int BEAT_GROUPS = BEAT_BITS / GROUP_BITS;
 
+  logic [LINE_GROUPS:0] carry_request;
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      carry_request <= 1'b1;
+      carry_request <= '1;
     end else if (steer_token_in) begin
-      carry_request <= 1'b0;
+      carry_request <= '0;
     end else if (link_token_in) begin
-      carry_request <= 1'b1;
+      carry_request <= '1;
     end
   end
 
@@ -212,8 +236,14 @@ module hmb_spine_relay
   logic [LINE_BITS-1:0]  carried_data;
   logic [LINE_BYTES-1:0] carried_be;
 
-  assign incoming_data = ({LINE_BITS{carry_request}} & req_in_data) | ({LINE_BITS{~carry_request}} & drs_in_data);
-  assign incoming_be = {LINE_BYTES{carry_request}} & req_in_be;
+  always_comb begin
+    for (int group = 0; group < LINE_GROUPS; group++) begin
+      incoming_data[group*GROUP_BITS +: GROUP_BITS] = carry_request[group] ? req_in_data[group*GROUP_BITS +: GROUP_BITS]
+                                                                         : drs_in_data[group*GROUP_BITS +: GROUP_BITS];
+    end
+  end
+
+  assign incoming_be = {LINE_BYTES{carry_request[LINE_GROUPS]}} & req_in_be;
 
   always_ff @(posedge core_clk) begin
     carried_data_n <= ~incoming_data;
@@ -403,42 +433,53 @@ module hmb_spine_relay
   logic [LOCAL-1:0]            beat_valid;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic arriving_lane;
-    logic in_line;
-    logic in_late;
-    logic take_high;
-    logic take_low;
-    logic take_late;
-    logic take_new;
+    logic                  arriving_lane;
+    logic                  in_line;
+    logic                  in_late;
+    logic [BEAT_GROUPS:0]  take_high;
+    logic [BEAT_GROUPS:0]  take_low;
+    logic [BEAT_GROUPS:0]  take_late;
+    logic [BEAT_GROUPS:0]  take_new;
+    logic [BEAT_BITS-1:0]  lane_data_next;
+    logic [BEAT_BYTES-1:0] lane_be_next;
 
     assign arriving_lane = arriving_hit[lane] | arriving_hit[lane + 2];
     assign in_line = line_hit[lane] | line_hit[lane + 2];
     assign in_late = late_hit[lane] | late_hit[lane + 2];
 
-    // selects of the lane's next beat, decoded a cycle early
+    // selects of the lane's next beat, decoded a cycle early, in copies
+    (* keep *)
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
-        take_high <= 1'b0;
-        take_low <= 1'b0;
-        take_late <= 1'b0;
-        take_new <= 1'b1;
+        take_high <= '0;
+        take_low <= '0;
+        take_late <= '0;
+        take_new <= '1;
       end else begin
-        take_high <= arriving_lane & ~arriving_delay;
-        take_low <= arriving_lane & arriving_delay;
+        take_high <= {(BEAT_GROUPS + 1){arriving_lane & ~arriving_delay}};
+        take_low <= {(BEAT_GROUPS + 1){arriving_lane & arriving_delay}};
         take_late <= take_low;
-        take_new <= ~arriving_lane & ~take_low;
+        take_new <= {(BEAT_GROUPS + 1){~arriving_lane}} & ~take_low;
       end
     end
 
+    always_comb begin
+      for (int group = 0; group < BEAT_GROUPS; group++) begin
+        lane_data_next[group*GROUP_BITS +: GROUP_BITS] =
+            ({GROUP_BITS{take_high[group]}} & carried_data[BEAT_BITS + group*GROUP_BITS +: GROUP_BITS])
+          | ({GROUP_BITS{take_low[group]}} & carried_data[group*GROUP_BITS +: GROUP_BITS])
+          | ({GROUP_BITS{take_late[group]}} & late_data[group*GROUP_BITS +: GROUP_BITS])
+          | ({GROUP_BITS{take_new[group]}} & incoming_data[group*GROUP_BITS +: GROUP_BITS]);
+      end
+      lane_be_next = ({BEAT_BYTES{take_high[BEAT_GROUPS]}} & carried_be[LINE_BYTES-1:BEAT_BYTES])
+                   | ({BEAT_BYTES{take_low[BEAT_GROUPS]}} & carried_be[BEAT_BYTES-1:0])
+                   | ({BEAT_BYTES{take_late[BEAT_GROUPS]}} & late_be)
+                   | ({BEAT_BYTES{take_new[BEAT_GROUPS]}} & incoming_be[BEAT_BYTES-1:0]);
+    end
+
     always_ff @(posedge core_clk) begin
-      lane_data_n[lane] <= ~(({BEAT_BITS{take_high}} & carried_data[LINE_BITS-1:BEAT_BITS])
-                           | ({BEAT_BITS{take_low}} & carried_data[BEAT_BITS-1:0])
-                           | ({BEAT_BITS{take_late}} & late_data)
-                           | ({BEAT_BITS{take_new}} & incoming_data[BEAT_BITS-1:0]));
-      lane_be_n[lane] <= ~(({BEAT_BYTES{take_high}} & carried_be[LINE_BYTES-1:BEAT_BYTES])
-                         | ({BEAT_BYTES{take_low}} & carried_be[BEAT_BYTES-1:0])
-                         | ({BEAT_BYTES{take_late}} & late_be)
-                         | ({BEAT_BYTES{take_new}} & incoming_be[BEAT_BYTES-1:0]));
+      lane_data_n[lane] <= ~lane_data_next;
+      lane_be_n[lane] <= ~lane_be_next;
       if (in_line) begin
         lane_response[lane] <= line_response;
       end else if (in_late) begin
@@ -571,6 +612,10 @@ module hmb_spine_relay
   logic [LOCAL-1:0][BEAT_BITS-1:0]       answer_high_data;
 
   logic [LOCAL-1:0] header_grant;
+  logic [LOCAL-1:0] line_grant_next;
+  logic [LOCAL-1:0] line_started;
+  logic [LOCAL-1:0] response_started;
+  logic [LOCAL-1:0] response_grant_next;
   logic [LOCAL-1:0] header_sent;
   logic [LOCAL-1:0] request_credit;
   logic [LOCAL-1:0] line_grant;
@@ -646,6 +691,8 @@ module hmb_spine_relay
     assign item_low_load = s2t_dat_valid[index] & ~s2t_dat_rsp[index] & (item_beats[index] == 2'd0);
     assign item_high_load = s2t_dat_valid[index] & ~s2t_dat_rsp[index] & (item_beats[index] == 2'd1);
     assign answer_low_load = s2t_dat_valid[index] & s2t_dat_rsp[index] & (answer_beats[index] == 2'd0);
+    assign line_started[index] = item_low_load;
+    assign response_started[index] = answer_low_load;
     assign answer_high_load = s2t_dat_valid[index] & s2t_dat_rsp[index] & (answer_beats[index] == 2'd1);
 
     hmb_clock_gate u_item_low_gate (
@@ -767,9 +814,25 @@ module hmb_spine_relay
     end
   end
 
-  assign header_more = |header_pending;
-  assign line_more = |line_pending;
-  assign response_more = |response_pending;
+  // A line whose first beat is in is reported one cycle before it waits
+  // here. The band's ready reaches the relay two cycles after the band
+  // decides, so the line and its ready can then arrive together.
+  logic [LOCAL-1:0] line_coming;
+  logic [LOCAL-1:0] response_coming;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      line_coming <= '0;
+      response_coming <= '0;
+    end else begin
+      line_coming <= line_started;
+      response_coming <= response_started;
+    end
+  end
+
+  assign header_more = {2'b00, |header_pending};
+  assign line_more = {two_or_more(line_pending | line_coming), |line_coming, |line_pending};
+  assign response_more = {two_or_more(response_pending | response_coming), |response_coming, |response_pending};
 
   hmb_top_round_robin #(
     .WIDTH (LOCAL)
@@ -779,7 +842,8 @@ module hmb_spine_relay
     .request_hold    (header_hold),
     .request_advance (header_advance),
     .advance         (header_load),
-    .grant           (header_grant)
+    .grant           (header_grant),
+    .grant_next      ()
   );
 
   hmb_top_round_robin #(
@@ -790,7 +854,8 @@ module hmb_spine_relay
     .request_hold    (line_hold),
     .request_advance (line_advance),
     .advance         (line_load),
-    .grant           (line_grant)
+    .grant           (line_grant),
+    .grant_next      (line_grant_next)
   );
 
   hmb_top_round_robin #(
@@ -801,15 +866,32 @@ module hmb_spine_relay
     .request_hold    (response_hold),
     .request_advance (response_advance),
     .advance         (response_load),
-    .grant           (response_grant)
+    .grant           (response_grant),
+    .grant_next      (response_grant_next)
   );
 
   // Output registers. Each loads when it is empty or when the band takes its
-  // word in this cycle. The band's readies come straight from its registers,
-  // so no logic on the far side of the spine is in these paths.
-  assign header_load = (~header_valid | header_ready) & header_more;
-  assign line_load = (~line_valid | line_ready) & line_more;
-  assign response_load = (~response_valid | response_ready) & response_more;
+  // word in this cycle. A line or response is taken in a cycle in which the
+  // band's ready, as registered here, is high, and the band port keeps the
+  // same delayed ready to know which words it gets. A header is taken with
+  // the band's ready as it comes: the extra cycle would put the MemRds of
+  // rows 1 and 2 on the link later than a BISnp checked after their issue.
+  logic line_seen;
+  logic response_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      line_seen <= 1'b0;
+      response_seen <= 1'b0;
+    end else begin
+      line_seen <= line_ready;
+      response_seen <= response_ready;
+    end
+  end
+
+  assign header_load = (~header_valid | header_ready) & (|header_pending);
+  assign line_load = (~line_valid | line_seen) & (|line_pending);
+  assign response_load = (~response_valid | response_seen) & (|response_pending);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -818,8 +900,8 @@ module hmb_spine_relay
       response_valid <= 1'b0;
     end else begin
       header_valid <= header_load | (header_valid & ~header_ready);
-      line_valid <= line_load | (line_valid & ~line_ready);
-      response_valid <= response_load | (response_valid & ~response_ready);
+      line_valid <= line_load | (line_valid & ~line_seen);
+      response_valid <= response_load | (response_valid & ~response_seen);
     end
   end
 
@@ -838,6 +920,31 @@ module hmb_spine_relay
 
   assign header_sent = header_owner & {LOCAL{header_valid & header_ready}};
 
+  // Copies of the line and response grants for their data selects, one per
+  // 64 bits, and one more for the byte enables of a line. A response copy
+  // also leaves out a slot that will hold a write completion, which carries
+  // zero data, so that no slot register drives the whole data select.
+  logic [LINE_GROUPS:0][LOCAL-1:0]   line_select;
+  logic [LINE_GROUPS-1:0][LOCAL-1:0] response_select;
+  logic [LOCAL-1:0]                  answer_read_next;
+
+  always_comb begin
+    for (int index = 0; index < LOCAL; index++) begin
+      answer_read_next[index] = s2t_rsp_valid[index] ? ~s2t_rsp_write[index] : ~answer_write[index];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      line_select <= '0;
+      response_select <= '0;
+    end else begin
+      line_select <= {(LINE_GROUPS + 1){line_grant_next}};
+      response_select <= {LINE_GROUPS{response_grant_next & answer_read_next}};
+    end
+  end
+
   // selected words; a write completion carries no data
   logic [ENTRY_BITS-1:0]     header_entry_next;
   logic [ADDR_BITS-1:0]      header_addr_next;
@@ -849,6 +956,15 @@ module hmb_spine_relay
   logic                      response_write_next;
   logic                      response_error_next;
   logic [LINE_BITS-1:0]      response_data_next;
+  logic [LOCAL-1:0][LINE_BITS-1:0] line_of_item;
+  logic [LOCAL-1:0][LINE_BITS-1:0] line_of_answer;
+
+  always_comb begin
+    for (int index = 0; index < LOCAL; index++) begin
+      line_of_item[index] = {item_high_data[index], item_low_data[index]};
+      line_of_answer[index] = {answer_high_data[index], answer_low_data[index]};
+    end
+  end
 
   always_comb begin
     header_entry_next = '0;
@@ -866,34 +982,33 @@ module hmb_spine_relay
       header_addr_next = header_addr_next | ({ADDR_BITS{header_grant[index]}} & item_addr[index]);
       line_entry_next = line_entry_next | ({ENTRY_BITS{line_grant[index]}} & item_entry[index]);
       line_addr_next = line_addr_next | ({ADDR_BITS{line_grant[index]}} & item_addr[index]);
-      line_data_next = line_data_next | ({LINE_BITS{line_grant[index]}} & {item_high_data[index], item_low_data[index]});
-      line_be_next = line_be_next | ({LINE_BYTES{line_grant[index]}} & {item_high_be[index], item_low_be[index]});
+      for (int group = 0; group < LINE_GROUPS; group++) begin
+        line_data_next[group*GROUP_BITS +: GROUP_BITS] = line_data_next[group*GROUP_BITS +: GROUP_BITS]
+          | ({GROUP_BITS{line_select[group][index]}} & line_of_item[index][group*GROUP_BITS +: GROUP_BITS]);
+        response_data_next[group*GROUP_BITS +: GROUP_BITS] = response_data_next[group*GROUP_BITS +: GROUP_BITS]
+          | ({GROUP_BITS{response_select[group][index]}} & line_of_answer[index][group*GROUP_BITS +: GROUP_BITS]);
+      end
+      line_be_next = line_be_next | ({LINE_BYTES{line_select[LINE_GROUPS][index]}} & {item_high_be[index], item_low_be[index]});
       response_id_next = response_id_next | ({FABRIC_ID_BITS{response_grant[index]}} & answer_id[index]);
       response_write_next = response_write_next | (response_grant[index] & answer_write[index]);
       response_error_next = response_error_next | (response_grant[index] & answer_error[index]);
-      response_data_next = response_data_next | ({LINE_BITS{response_grant[index] & ~answer_write[index]}} & {answer_high_data[index], answer_low_data[index]});
     end
   end
 
   // Words of the output registers, inverted for the QN-only flops as above.
-  // Each register's clock runs only when it loads.
+  // The line and response registers' clocks run only when they load. The
+  // header register loads through its enable instead, because its load
+  // depends on the far band's ready in the same cycle, and a clock gate would
+  // check that against its own early clock.
   localparam int HEADER_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS;
   localparam int LINE_WORD_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS + LINE_BITS + LINE_BYTES;
   localparam int RESPONSE_BITS = FABRIC_ID_BITS + 2 + LINE_BITS;
 
-  logic                      header_word_clk;
   logic                      line_word_clk;
   logic                      response_word_clk;
   logic [HEADER_BITS-1:0]    header_word_n;
   logic [LINE_WORD_BITS-1:0] line_word_n;
   logic [RESPONSE_BITS-1:0]  response_word_n;
-
-  hmb_clock_gate u_header_word_gate (
-    .clk         (core_clk),
-    .enable      (header_load),
-    .test_enable (scan_en),
-    .gated_clk   (header_word_clk)
-  );
 
   hmb_clock_gate u_line_word_gate (
     .clk         (core_clk),
@@ -909,8 +1024,10 @@ module hmb_spine_relay
     .gated_clk   (response_word_clk)
   );
 
-  always_ff @(posedge header_word_clk) begin
-    header_word_n <= ~{slice_of_grant(header_grant), header_entry_next, header_addr_next};
+  always_ff @(posedge core_clk) begin
+    if (header_load) begin
+      header_word_n <= ~{slice_of_grant(header_grant), header_entry_next, header_addr_next};
+    end
   end
 
   always_ff @(posedge line_word_clk) begin

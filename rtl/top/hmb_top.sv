@@ -227,13 +227,13 @@ module hmb_top
 
   // output registers of the relays, toward the band ports
   logic                      north_header_valid;
-  logic                      north_header_more;
+  logic [2:0]                north_header_more;
   logic [SLICE_BITS-1:0]     north_header_slice;
   logic [ENTRY_BITS-1:0]     north_header_entry;
   logic [ADDR_BITS-1:0]      north_header_addr;
   logic                      north_header_ready;
   logic                      north_line_valid;
-  logic                      north_line_more;
+  logic [2:0]                north_line_more;
   logic [SLICE_BITS-1:0]     north_line_slice;
   logic [ENTRY_BITS-1:0]     north_line_entry;
   logic [ADDR_BITS-1:0]      north_line_addr;
@@ -241,7 +241,7 @@ module hmb_top
   logic [LINE_BYTES-1:0]     north_line_be;
   logic                      north_line_ready;
   logic                      north_response_valid;
-  logic                      north_response_more;
+  logic [2:0]                north_response_more;
   logic [FABRIC_ID_BITS-1:0] north_response_id;
   logic                      north_response_write;
   logic                      north_response_error;
@@ -249,13 +249,13 @@ module hmb_top
   logic                      north_response_ready;
 
   logic                      south_header_valid;
-  logic                      south_header_more;
+  logic [2:0]                south_header_more;
   logic [SLICE_BITS-1:0]     south_header_slice;
   logic [ENTRY_BITS-1:0]     south_header_entry;
   logic [ADDR_BITS-1:0]      south_header_addr;
   logic                      south_header_ready;
   logic                      south_line_valid;
-  logic                      south_line_more;
+  logic [2:0]                south_line_more;
   logic [SLICE_BITS-1:0]     south_line_slice;
   logic [ENTRY_BITS-1:0]     south_line_entry;
   logic [ADDR_BITS-1:0]      south_line_addr;
@@ -263,7 +263,7 @@ module hmb_top
   logic [LINE_BYTES-1:0]     south_line_be;
   logic                      south_line_ready;
   logic                      south_response_valid;
-  logic                      south_response_more;
+  logic [2:0]                south_response_more;
   logic [FABRIC_ID_BITS-1:0] south_response_id;
   logic                      south_response_write;
   logic                      south_response_error;

@@ -7,7 +7,8 @@ module hmb_top_round_robin #(
   input  logic [WIDTH-1:0] request_hold,
   input  logic [WIDTH-1:0] request_advance,
   input  logic             advance,
-  output logic [WIDTH-1:0] grant
+  output logic [WIDTH-1:0] grant,
+  output logic [WIDTH-1:0] grant_next
 );
 
   // first request at or above the pointer, else the first request
@@ -32,22 +33,24 @@ module hmb_top_round_robin #(
 
   // The grant comes straight from a flop, because in the relays it selects
   // words of up to 640 bits. Both candidates for the next grant are formed
-  // before it is known whether this one is taken, because that news comes
-  // from a band register on the far side of the spine.
+  // before it is known whether this one is taken, so that the late advance
+  // only picks one of them. The next grant is an output as well, for the
+  // relays' copies of the grant beside their wide selects.
   logic [WIDTH-1:0] pointer;
   logic [WIDTH-1:0] pointer_advanced;
 
   assign pointer_advanced = {grant[WIDTH-2:0], grant[WIDTH-1]};
+  assign grant_next = advance ? first_from(pointer_advanced, request_advance) : first_from(pointer, request_hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= WIDTH'(1);
       grant <= '0;
-    end else if (advance) begin
-      pointer <= pointer_advanced;
-      grant <= first_from(pointer_advanced, request_advance);
     end else begin
-      grant <= first_from(pointer, request_hold);
+      if (advance) begin
+        pointer <= pointer_advanced;
+      end
+      grant <= grant_next;
     end
   end
 
