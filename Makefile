@@ -33,7 +33,8 @@ SLICE_PLACE_KEY := $(call key,$(SLICE_SCAN_KEY),$(SLICE_OPEN) flow/common/place.
 SLICE_CTS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/hmb_slice/clock.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_GROUTE_KEY := $(call key,$(SLICE_CTS_KEY),$(SLICE_OPEN) flow/common/global_route.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_DROUTE_KEY := $(call key,$(SLICE_GROUTE_KEY),$(SLICE_OPEN) flow/common/detail_route.tcl)
-SLICE_FINISH_KEY := $(call key,$(SLICE_DROUTE_KEY),$(SLICE_OPEN) flow/common/finish.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_ECO_KEY := $(call key,$(SLICE_DROUTE_KEY),$(SLICE_OPEN) flow/common/eco.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_FINISH_KEY := $(call key,$(SLICE_ECO_KEY),$(SLICE_OPEN) flow/common/finish.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_GDS_KEY := $(call key,$(SLICE_FINISH_KEY),/dev/null)
 SLICE_FINAL_VIEWS_KEY := $(call key,$(SLICE_FINISH_KEY),$(SLICE_OPEN) flow/common/final_views.tcl)
 SLICE_VIEWS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/common/views.tcl)
@@ -48,12 +49,13 @@ $(if $(wildcard $(SLICE)/4_cts.odb),,$(shell rm -f $(SLICE)/stamps/cts.*))
 $(if $(wildcard $(SLICE)/views/hmb_slice.lef),,$(shell rm -f $(SLICE)/stamps/views.*))
 $(if $(wildcard $(SLICE)/5_1_grt.odb),,$(shell rm -f $(SLICE)/stamps/groute.*))
 $(if $(wildcard $(SLICE)/5_2_route.odb),,$(shell rm -f $(SLICE)/stamps/droute.*))
+$(if $(wildcard $(SLICE)/5_3_eco.odb),,$(shell rm -f $(SLICE)/stamps/eco.*))
 $(if $(wildcard $(SLICE)/6_final.odb),,$(shell rm -f $(SLICE)/stamps/finish.*))
 $(if $(wildcard $(SLICE)/6_final.gds),,$(shell rm -f $(SLICE)/stamps/gds.*))
 $(if $(wildcard $(SLICE)/final/hmb_slice.lef),,$(shell rm -f $(SLICE)/stamps/final_views.*))
 
 .PHONY: slice slice-synth slice-floorplan slice-global slice-scan slice-place slice-cts slice-views
-.PHONY: slice-groute slice-droute slice-finish slice-gds slice-final-views slice-final
+.PHONY: slice-groute slice-droute slice-eco slice-finish slice-gds slice-final-views slice-final
 slice: slice-place slice-views
 slice-synth: $(SLICE)/stamps/synth.$(SLICE_SYNTH_KEY)
 slice-floorplan: $(SLICE)/stamps/floorplan.$(SLICE_FLOORPLAN_KEY)
@@ -64,6 +66,7 @@ slice-cts: $(SLICE)/stamps/cts.$(SLICE_CTS_KEY)
 slice-views: $(SLICE)/stamps/views.$(SLICE_VIEWS_KEY)
 slice-groute: $(SLICE)/stamps/groute.$(SLICE_GROUTE_KEY)
 slice-droute: $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
+slice-eco: $(SLICE)/stamps/eco.$(SLICE_ECO_KEY)
 slice-finish: $(SLICE)/stamps/finish.$(SLICE_FINISH_KEY)
 slice-gds: $(SLICE)/stamps/gds.$(SLICE_GDS_KEY)
 slice-final-views: $(SLICE)/stamps/final_views.$(SLICE_FINAL_VIEWS_KEY)
@@ -114,7 +117,13 @@ $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY): $(SLICE)/stamps/groute.$(SLICE_GROUT
 	$(SLICE_ENV) $(OPENROAD) flow/common/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_2_route.log
 	touch $@
 
-$(SLICE)/stamps/finish.$(SLICE_FINISH_KEY): $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
+# one ECO round on extracted parasitics
+$(SLICE)/stamps/eco.$(SLICE_ECO_KEY): $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
+	rm -f $(SLICE)/stamps/eco.*
+	$(SLICE_ENV) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(SLICE)/logs/5_3_eco.log
+	touch $@
+
+$(SLICE)/stamps/finish.$(SLICE_FINISH_KEY): $(SLICE)/stamps/eco.$(SLICE_ECO_KEY)
 	rm -f $(SLICE)/stamps/finish.*
 	$(SLICE_ENV) $(OPENROAD) flow/common/finish.tcl 2>&1 | tee $(SLICE)/logs/6_final.log
 	touch $@

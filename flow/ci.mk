@@ -21,7 +21,7 @@ ci-flow-early:
 	$(MAKE) --no-print-directory THREADS=4 ci-flow
 	signoff run signoff/hmb_slice.toml --early $(SLICE)/3_1_global.odb --out $(CI_OUT)/early_hmb_slice
 	$(MAKE) --no-print-directory THREADS=4 top-synth
-	signoff run signoff/hmb_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/early_hmb_top
+	signoff run signoff/hmb_top.toml --early $(TOP)/1_synth.v -D slice_views=views --out $(CI_OUT)/early_hmb_top
 
 # protocol models, outside CI
 model:

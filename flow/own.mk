@@ -9,7 +9,7 @@ OWN_STA := sta -no_init -no_splash -exit -threads $(OWN_THREADS)
 
 OWN_TOP_DB ?= build/hmb_top/6_final.odb
 OWN_SLICE_DB ?= build/hmb_slice/6_final.odb
-OWN_SLICE_VIEWS ?= build/hmb_slice/views
+OWN_SLICE_VIEWS ?= build/hmb_slice/final
 OWN_TOP_SIGNOFF ?= build/signoff/hmb_top
 OWN_SLICE_SIGNOFF ?= build/signoff/hmb_slice
 OWN_TOP_NETLIST ?= $(OWN_TOP_SIGNOFF)/layout/final.v

@@ -2,6 +2,10 @@ include = "signoff/hmb_top.limits.toml"
 design = "designs/hmb_top.json"
 patience = 4
 
+# the routed slice's views; CI's early run takes the placed slice's
+[vars]
+slice_views = "final"
+
 [files]
 synth = "build/hmb_top/1_synth.v"
 odb = "build/hmb_top/6_final.odb"
@@ -38,9 +42,9 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[macro]]
 name = "hmb_slice"
-lef = "build/hmb_slice/views/hmb_slice.lef"
+lef = "build/hmb_slice/$slice_views/hmb_slice.lef"
 gds = "build/hmb_slice/6_final.gds"
-lib = { slow = "build/hmb_slice/views/hmb_slice_ss.lib", typical = "build/hmb_slice/views/hmb_slice_tt.lib", fast = "build/hmb_slice/views/hmb_slice_ff.lib" }
+lib = { slow = "build/hmb_slice/$slice_views/hmb_slice_ss.lib", typical = "build/hmb_slice/$slice_views/hmb_slice_tt.lib", fast = "build/hmb_slice/$slice_views/hmb_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -4,12 +4,56 @@
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
 set corners {SS FF}
-set input $build/5_2_route.odb
+set input $build/5_3_eco.odb
 set clock_tree_built 1
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/clock_report.tcl
 set_propagated_clock [all_clocks]
+
+# The supply ring's via stacks where the rails meet it have M3 and M4 pads,
+# and on the pin edge those pads touch the M4 pins that lie on a rail's
+# height, which shorts the pin to the supply. The two upper vias of each such
+# stack are removed. The rails stay fed from the straps and the other edges.
+set block [ord::get_db_block]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      foreach pin $pins {
+        lassign $pin layer x0 y0 x1 y1
+        if {$layer in $layers && [$sbox xMin] < $x1 && [$sbox xMax] > $x0 && [$sbox yMin] < $y1 && [$sbox yMax] > $y0} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "finish: $removed supply vias removed from signal pins"
 
 # Filler cells carry the rails only, so they go in after routing. Each
 # threshold flavour needs its own, or the gaps beside L and SL cells stay

@@ -8,18 +8,21 @@ TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/hmb_top_func.sdc constraints/hmb_top_shift.sdc
 TOP_SETUP := flow/hmb_top/setup.tcl flow/hmb_top/libs.tcl
 TOP_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views
+TOP_LAYOUT_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/final
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
-# The slice enters by the key of its views and by the content of its GDS.
-# The views are not read by content here: on a clean checkout they do not
-# exist yet when make computes the keys, which would start the top again on
-# the next make.
+# Synthesis needs the slice only as a black box, so it reads the placed
+# slice's views, as CI does. Floorplan and every later stage read the
+# routed slice's views. The slice enters by the key of its views and by the
+# content of its GDS. The views are not read by content here: on a clean
+# checkout they do not exist yet when make computes the keys, which would
+# start the top again on the next make.
 TOP_SLICE_GDS := $(SLICE)/6_final.gds
 TOP_GDS_FILES := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
   $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_SLICE_GDS)
 
 TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl $(TOP_SETUP))
-TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_SETUP) flow/hmb_top/floorplan.tcl flow/scan_swap.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl)
+TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(SLICE_FINAL_VIEWS_KEY),$(TOP_SETUP) flow/hmb_top/floorplan.tcl flow/scan_swap.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl)
 TOP_PLACE_KEY := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/place.tcl flow/common/reports.tcl)
 TOP_CTS_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/clock.tcl flow/common/reports.tcl)
 TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/route.tcl flow/common/reports.tcl)
@@ -53,26 +56,26 @@ $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): $(SLICE)/stamps/views.$(SLICE_VIEWS_KEY)
 	touch $@
 
 # floorplan with scan swap and relay regions, then pins, then power grid
-$(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+$(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KEY) $(SLICE)/stamps/final_views.$(SLICE_FINAL_VIEWS_KEY)
 	rm -f $(TOP)/stamps/floorplan.*
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/pins.tcl 2>&1 | tee $(TOP)/logs/2_2_pins.log
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/pdn.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/pins.tcl 2>&1 | tee $(TOP)/logs/2_2_pins.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/pdn.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
 	touch $@
 
 $(TOP)/stamps/place.$(TOP_PLACE_KEY): $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 	rm -f $(TOP)/stamps/place.*
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log
 	touch $@
 
 $(TOP)/stamps/cts.$(TOP_CTS_KEY): $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 	rm -f $(TOP)/stamps/cts.*
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	touch $@
 
 $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP)/stamps/route.*
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
 	touch $@
 
 # Fill and netlist, then the GDS with the cells' and the slices' layouts
@@ -80,8 +83,8 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 # through a copy of the platform's technology file with their full paths.
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 	rm -f $(TOP)/stamps/final.*
-	$(TOP_ENV) $(TOP_OPENROAD) flow/hmb_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(SLICE)/views/hmb_slice.lef),<lef-files>$(lef)</lef-files>)|' \
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(SLICE)/final/hmb_slice.lef),<lef-files>$(lef)</lef-files>)|' \
 	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(TOP)/hmb_top.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=hmb_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS_FILES)" \
 	  -rd seal_file="" -rd out_file=$(TOP)/6_final.gds -rd tech_file=$(TOP)/hmb_top.lyt -rd layer_map="" \
