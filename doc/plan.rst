@@ -494,13 +494,47 @@ in cycle 8, at the limit.
 Neither path has a spare cycle left for the farthest slices. The second relay
 stage took the cycle that was held in reserve, and any further stage on these
 paths would break a bound. Each hop must therefore close in one cycle of wire.
-The hops are 146 um from a band to the nearer relay, 272 um between the relays,
-and 418 um from a relay's output registers to the far band, with the band's
-ready coming back over the same distance. An OpenSTA estimate at SS with the
-5% late derate, using the M7 resistance and capacitance of the platform and one
-BUFx12f repeater in the middle channel, gives about 300 ps from the launching
-clock to the input of the capturing register for the 272 um hop. The 418 um
-hop has no such estimate, and placed timing of the top decides it.
+On the floorplan the relay regions are centred on their channels at y = 457 and
+y = 169, and the bands on y = 611 and y = 15. A band is then 154 um from the
+nearer relay, the relays are 288 um apart, and a relay's output registers are
+442 um from the far band, with the band's ready coming back over the same
+distance.
+
+Placement moves the registers away from these centres. A relay's registers
+spread over its whole region, which is 169 um tall and spans the spine, and the
+band units have no region, so their port registers are drawn into the spine
+toward the relays. The table gives the longest run of each hop in the sixth
+placement of the run record "Top placement", as the Manhattan distance from
+the output pin of the launching register to the data pin of the capturing one.
+
+.. list-table:: Spine hops
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - hop
+     - floorplan (um)
+     - placed (um)
+     - longest placed run
+   * - band to the nearer relay
+     - 154
+     - 198
+     - north band steer to relay 1-2
+   * - relay to relay
+     - 288
+     - 409
+     - request header, relay 1-2 to relay 3-4
+   * - relay output register to the far band
+     - 442
+     - 332
+     - relay 3-4 to the ``fab_rsp_`` port register
+   * - band ready back to the far relay
+     - 442
+     - 246
+     - ``fab_rsp_`` ready to relay 3-4
+
+No hand estimate covers these lengths, so placed timing of the top decides
+them. The sixth placement met every hop at SS on this die, at +0.8 ps WNS, and
+kept +0.3 ps after the clock tree.
 
 Pending table size
 ------------------
@@ -676,12 +710,18 @@ Port budgets
 ~~~~~~~~~~~~
 
 One set of budgets holds in all eight positions. It is derived from the relay
-registers at the far end of the longest run, from a relay to the far end of a
-slice's spine-facing edge: 126 um along the edge, 5 um of the channel, 31 um
-across the spine and about 35 um for the spread of the relay's cells, so
-about 200 um (36 fF). Budgets count from the mean clock arrival at the
-registers of the slice, as the sign-off check does. The figures are OpenSTA
-delays at SS with the 5% derates, on M6 at 11.9 ohm/um and 0.176 fF/um.
+registers at the far end of the longest run, from a slice's ``t2s_`` or
+``s2t_`` pins to the registers of its relay. The farthest of these pins lie
+114.5 um along the edge from the middle of the relay's channel, because the
+scan and ring pins take the far end of the edge. The relay region reaches
+84.3 um past the middle of the channel and spans the spine, up to 99 um across
+from the slice edge, so on the floorplan no run exceeds 114.5 + 84.3 + 99 =
+298 um. In the sixth placement of the top the longest run is 278 um, from the
+``t2s_snp_addr`` pins of slice 4 to the second snoop register at the south end
+of relay 3-4. We take 280 um, which at the 0.172 fF/um of M5 is 48 fF (M3 has
+0.154 fF/um). Budgets count from the mean clock arrival at the registers of the
+slice, as the sign-off check does. The figures are OpenSTA delays at SS with
+the 5% derates, on M5 at 19.3 ohm/um and 0.172 fF/um, with no repeater.
 
 .. list-table:: Core port budget, at SS with the 5% late derate
    :header-rows: 1
@@ -693,21 +733,21 @@ delays at SS with the 5% derates, on M6 at 11.9 ohm/um and 0.176 fF/um.
    * - relay clock to output (DFFHQNx1)
      - 68
      -
-   * - relay BUFx4 into 36 fF
-     - 83
+   * - relay BUFx4 into 48 fF
+     - 73
      -
-   * - 200 um of wire
-     - 41
-     - 41
+   * - 280 um of wire
+     - 122
+     - 122
    * - relay setup
      -
-     - 32
+     - 63
    * - relay tap against the slice's mean arrival (view error margin)
      - 28
      - 28
    * - needed
-     - 220
-     - 101
+     - 291
+     - 213
    * - budget in the slice SDC
      - 250
      - 150
@@ -729,13 +769,25 @@ delays at SS with the 5% derates, on M6 at 11.9 ohm/um and 0.176 fF/um.
      - 0, 2.6 ns
      - 10 ps, 2.6 ns
 
-Every input drives one BUFx4 and every output sees 36 fF, the longest wire.
-The minimum delays hold the relay's clock to output at FF (about 26 ps) against
-the 28 ps tap margin, and the relay's 8 ps hold time. They have not yet been
-checked against flat timing at FF with 5% OCV on the non-common clock paths;
-that check comes with the clock trees. A ring hop between two stops is at most
-200 um of wire, so each side of a hop keeps 2.37 ns of the 5 ns cycle and the
-wire gets about 260 ps. Shift mode uses the same budgets.
+The budgets in the slice SDC were set for the 200 um run of the first
+floorplan (36 fF), and they are now 41 ps short on inputs and 63 ps short on
+outputs. The estimate ends with about 390 ps of transition, so a run this long
+wants a stronger driver or a repeater, either of which would shorten it.
+Placed and flat timing of the top therefore decide these paths, and the
+budgets are to be derived again from them before RTL freeze. The sixth
+placement in the run record "Top placement" met all of them.
+
+The slice SDC drives every input from one BUFx4 and loads every output with
+36 fF. The minimum delays hold the relay's clock to output at FF (about 26 ps)
+against the 28 ps tap margin, and the relay's 8 ps hold time. They have not
+yet been checked against flat timing at FF with 5% OCV on the non-common clock
+paths; that check comes with the clock trees.
+
+A ring hop between two stops is at most 364 um of wire (see Register ring).
+OpenSTA puts a BUFx4 driving that length of M5 at about 280 ps, so each side of
+a hop keeps (5 - 0.28) / 2 = 2.36 ns of the 5 ns cycle. The far side's 2.36 ns
+and the wire make 2.64 ns, which the ring budget rounds to 2.6 ns. Shift mode
+uses the same budgets.
 
 Register ring
 -------------
@@ -757,9 +809,17 @@ answer cross between the domains through ``hmb_sync``. While the core is in
 reset, the stop answers a request for its node at once with status ``in reset``
 and does not cross.
 
-The stop of the top sits in the spine at mid-height, next to the west pins. The
-hops between slices run on M3 and M5 in the spine with repeaters. At 200 MHz
-none of them needs a register.
+The stop of the top sits at mid-height, where the middle channel meets the
+spine, 110 um from the ring pins on the west edge in the placed top. From there
+the ring crosses the spine in every row and runs back down the spine from the
+east slice of one row to the west slice of the next. The hops from row 1 to row
+2 and from row 3 to row 4 are the longest between two stops, 364 um from pin to
+pin on the floorplan, because the flipped rows 1 and 3 have their ring pins at
+the north end. The hop from row 2 to row 3 is 139 um, each crossing of the spine
+109 um, and the hop from the top's stop to slice 0 is 281 um in the placed
+top. The last hop, from slice 7 to the ``ring_out`` pins, is 497 um. The placed
+top has no repeaters on these hops, and at 200 MHz none of them needs a
+register.
 
 Floorplan
 ---------

@@ -1,5 +1,9 @@
-# ECO round on a routed level: repair on extracted parasitics, then
-# legalization of the new and resized cells only and routing of their nets
+# ECO round on a routed level: threshold swaps on extracted parasitics
+#
+# The detailed router cannot add a few nets to a routed level here: on this
+# database it routed every net again, from worse guides. So the ECO changes
+# only threshold flavours, whose cells have the same layout, and leaves every
+# wire in place.
 
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
@@ -10,15 +14,14 @@ source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/common/clock_report.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 
 # extracted parasitics, read for each corner on its own
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
+write_spef $build/5_3_eco.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/5_3_eco_before.spef
+  read_spef -corner $corner $build/5_3_eco.spef
 }
 report_stage 5_3_eco_before
 
@@ -27,59 +30,68 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair. The margins cover the 4 to 6 ps by which hold inside a block reads
-# worse in flat timing, and the drift of the rerouted nets.
+# The global router follows every change of a cell, and needs its state
+# for that even though nothing is routed again.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
-set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $clock_hold_margin
-set_dont_use $delay_cells
 
-# Cells that kept their master are locked while the new and resized ones are
-# legalized, so that nothing else moves.
-set kept {}
+# Setup. The margin covers the drift from the parasitics of this round to
+# sign-off's.
+repair_timing -setup -setup_margin 10 -sequence vt_swap
+
+# Slew. The driver of each net over the limit takes the next faster flavour.
+set flavour_next {R L L SL}
+for {set round 1} {$round <= 2} {incr round} {
+  sta::with_output_to_variable slew_report {
+    report_check_types -max_slew -violators
+  }
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $flavour_next $flavour]]
+    incr swapped
+  }
+  puts "eco: slew round $round, $swapped drivers swapped"
+}
+
+global_route -end_incremental
+
+# Every change must keep the cell's layout, so that the routing stays valid.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
+  if {![dict exists $before $name]} {
+    error "eco: new cell $name"
+  }
+  set old [[ord::get_db] findMaster [dict get $before $name]]
+  set new [$inst getMaster]
+  if {[$old getName] ne [$new getName]} {
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: $name changed from [$old getName] to [$new getName]"
     }
-  } else {
     incr changed
   }
 }
-puts "eco: $changed new or resized cells"
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "eco: cells were removed"
 }
-check_placement -verbose
+puts "eco: $changed cells changed flavour"
 
-# The router keeps the old wires of a net whose pins moved, so the wires of
-# every net on a new or resized cell are removed and routed again.
-set cleared 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-}
-puts "eco: $cleared nets cleared"
-global_route -end_incremental
-detailed_route \
-  -output_drc $build/reports/5_3_eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
-global_connect
 write_db $build/5_3_eco.odb
+report_stage 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_3_eco_electrical.txt
