@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router follows every change of a cell, and needs its state
-# for that even though nothing is routed again.
+# The global router follows every change of a cell and crashes without its
+# state, so it is started here. It is never ended: ending it would remove
+# the wires of every net on a changed cell.
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
@@ -69,7 +70,31 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "eco: slew round $round, $swapped drivers swapped"
 }
 
-global_route -end_incremental
+# Hold. A cell on a path that misses hold takes the next slower flavour,
+# where its setup slack allows.
+set flavour_slower {SL L L R}
+for {set round 1} {$round <= 3} {incr round} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour] || [get_property $pin slack_max] < 40} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $stem[dict get $flavour_slower $flavour]]
+      incr swapped
+      break
+    }
+  }
+  puts "eco: hold round $round, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
 
 # Every change must keep the cell's layout, so that the routing stays valid.
 set changed 0
@@ -92,6 +117,27 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 puts "eco: $changed cells changed flavour"
 
-write_db $build/5_3_eco.odb
+# The repair's parasitic updates have removed the wires of every net on a
+# changed cell here. The swaps are therefore made again on a fresh copy of
+# the routed database, which keeps all its wires.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $input
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $before [$inst getName]]} {
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+  }
+}
+set unrouted 0
+foreach net [$routed_block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco: $unrouted signal nets without wires"
+}
+odb::write_db $routed $build/5_3_eco.odb
 report_stage 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_3_eco_electrical.txt

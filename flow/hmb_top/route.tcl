@@ -1,43 +1,9 @@
-# hmb_top routing: global route, repair on its parasitics, detailed route
+# hmb_top detailed route
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
-file mkdir $build/reports
-read_db $build/4_cts.odb
-set block [ord::get_db_block]
+read_db $build/5_1_grt.odb
 
-source flow/hmb_top/libs.tcl
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_dont_use $repair_dont_use
-set_propagated_clock [all_clocks]
-source flow/common/reports.tcl
-
-# The top routes on M2 to M7. Over the slices, whose view blocks M1 to M5,
-# that leaves M6 and M7. The router gives its clock layer range to every
-# net marked as a clock, and it put the H-tree on M2 and M3 when that range
-# was the signals'. Only the H-tree nets keep the mark, so that they route
-# on M6 and M7 while the trees below the taps use every layer.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![regexp {^clock_(trunk|branch_[a-z]+|row_[0-9]|leaf_[0-9])$} [$net getName]]} {
-    $net setSigType SIGNAL
-  }
-}
+# M8 and M9 carry the supply only.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M6-M7
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/5_1_congestion.rpt
-write_db $build/5_1_grt.odb
-
-# repair on the global route's parasitics, then the changed nets again
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_stage 5_1_grt
-
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $build/5_route.odb

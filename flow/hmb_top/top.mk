@@ -25,7 +25,8 @@ TOP_SYNTH_KEY := $(call key,$(SLICE_VIEWS_KEY),$(TOP_RTL) flow/hmb_top/synth.tcl
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY) $(SLICE_FINAL_VIEWS_KEY),$(TOP_SETUP) flow/hmb_top/floorplan.tcl flow/scan_swap.tcl flow/hmb_top/pins.tcl flow/hmb_top/pdn.tcl)
 TOP_PLACE_KEY := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/place.tcl flow/common/reports.tcl)
 TOP_CTS_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/clock.tcl flow/common/reports.tcl)
-TOP_ROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/route.tcl flow/common/reports.tcl)
+TOP_GROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/global_route.tcl flow/common/reports.tcl)
+TOP_ROUTE_KEY := $(call key,$(TOP_GROUTE_KEY),$(TOP_SETUP) flow/hmb_top/route.tcl)
 TOP_FINAL_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
 
 # A stage whose result is gone runs again.
@@ -33,15 +34,17 @@ $(if $(wildcard $(TOP)/1_synth.v),,$(shell rm -f $(TOP)/stamps/synth.*))
 $(if $(wildcard $(TOP)/2_floorplan.odb),,$(shell rm -f $(TOP)/stamps/floorplan.*))
 $(if $(wildcard $(TOP)/3_place.odb),,$(shell rm -f $(TOP)/stamps/place.*))
 $(if $(wildcard $(TOP)/4_cts.odb),,$(shell rm -f $(TOP)/stamps/cts.*))
+$(if $(wildcard $(TOP)/5_1_grt.odb),,$(shell rm -f $(TOP)/stamps/groute.*))
 $(if $(wildcard $(TOP)/5_route.odb),,$(shell rm -f $(TOP)/stamps/route.*))
 $(if $(wildcard $(TOP)/6_final.gds),,$(shell rm -f $(TOP)/stamps/final.*))
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-groute top-route top-final top-early
 top: top-place
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place: $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+top-groute: $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
@@ -73,9 +76,14 @@ $(TOP)/stamps/cts.$(TOP_CTS_KEY): $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 	touch $@
 
-$(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+$(TOP)/stamps/groute.$(TOP_GROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+	rm -f $(TOP)/stamps/groute.*
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+	touch $@
+
+$(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 	rm -f $(TOP)/stamps/route.*
-	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 	touch $@
 
 # Fill and netlist, then the GDS with the cells' and the slices' layouts
