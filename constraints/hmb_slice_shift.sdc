@@ -8,11 +8,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold from ring_clk to core_clk is not checked in shift mode. Inside the
-# slice no chain steps from its ring segment into a core segment (chain 7
-# ends in the ring segment), so every such path ends at a data input that the
-# scan enable deselects, and the value that it carries is never captured.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Hold from ring_clk to the core registers is not checked in shift mode.
+# Inside the slice no chain steps from its ring segment into a core segment
+# (chain 7 ends in the ring segment), so every such path ends at a data input
+# that the scan enable deselects, and the value that it carries is never
+# captured. The path to scan_out[7] stays timed.
+set_false_path -hold -from [get_clocks ring_clk] -to [all_registers -clock core_clk -data_pins]
 
 # Scan enable is held high in shift mode.
 set_case_analysis 1 [get_ports scan_en]

@@ -25,7 +25,7 @@ own_verdict = status=$$?; \
 OWN_CHECKS := own-flat-SS own-flat-FF own-htree-SS own-htree-FF own-hold-top own-hold-slice own-vt-top own-vt-slice \
   own-utilization own-channels own-ir own-xcheck
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults own-flat-estimate $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -66,6 +66,25 @@ own-ir:
 own-xcheck:
 	mkdir -p $(OWN)
 	scripts/xcheck_top.sh $(OWN)/xcheck $(OWN_TOP_NETLIST) $(OWN_SLICE_NETLIST) > $(OWN)/$@.log 2>&1; $(own_verdict)
+
+# Flat timing before the top is routed: the top's netlist and placement
+# parasitics from its clock-tree database, with the routed slices. It prints
+# ESTIMATE lines, never a pass, and fails only when it cannot run.
+OWN_TOP_EARLY_DB ?= build/hmb_top/4_cts.odb
+OWN_ESTIMATE := $(OWN)/estimate
+
+own-flat-estimate:
+	mkdir -p $(OWN_ESTIMATE)
+	TOP_DB=$(OWN_TOP_EARLY_DB) OUTPUT=$(OWN_ESTIMATE)/top SLICE_VIEWS=$(OWN_SLICE_VIEWS) \
+	  $(OWN_OPENROAD) scripts/estimate_top_parasitics.tcl > $(OWN_ESTIMATE)/top.log 2>&1
+	for corner in SS FF; do \
+	  FLAT_ESTIMATE=1 FLAT_CORNER=$$corner TOP_NETLIST=$(OWN_ESTIMATE)/top.v TOP_SPEF=$(OWN_ESTIMATE)/top.spef \
+	    SLICE_NETLIST=$(OWN_SLICE_VIEWS)/hmb_slice.v \
+	    SLICE_SPEF=$(OWN_SLICE_VIEWS)/hmb_slice_$$(echo $$corner | tr A-Z a-z).spef \
+	    $(OWN_STA) scripts/flat_timing.tcl > $(OWN_ESTIMATE)/flat_$$corner.log 2>&1; \
+	  test $$? -eq 2 || { echo "FAIL own-flat-estimate: see $(OWN_ESTIMATE)/flat_$$corner.log"; exit 1; }; \
+	  grep '^ESTIMATE' $(OWN_ESTIMATE)/flat_$$corner.log; \
+	done
 
 # Each check must fail on a bad input, with its own words.
 OWN_FAULTS := $(OWN)/faults

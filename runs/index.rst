@@ -127,3 +127,39 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 0 (router)
      - 6,147
      - 680e298
+   * - `Slice ECO and whole sign-off <slice_signoff.rst>`__, first whole run
+     - signoff
+     - -21.9
+     - -757.7
+     - +4.3 (functional), -167.2 (shift)
+     - 0
+     - 2 rules, 82 shorts
+     - 6,147
+     - c6ac698
+   * - `Slice ECO and whole sign-off <slice_signoff.rst>`__, third whole run
+     - signoff
+     - +10.0 (-0.3 on ``scan_out[6]``)
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 6,147
+     - ad67f6a
+   * - `Top placement, sixth <top_place.rst>`__ (band readies registered)
+     - 3_place
+     - +0.8
+     - 0
+     - not run
+     - 604
+     - not run
+     - 14,032
+     - d9060a1
+   * - `Top clock tree, second <top_clock.rst>`__
+     - 5_1_grt, detailed route stopped for memory
+     - +0.3 (4_cts), -176.4 (5_1_grt)
+     - 0 (4_cts)
+     - repaired (4_cts)
+     - 823
+     - not run
+     - 14,984 (4_cts)
+     - ad67f6a

@@ -82,14 +82,67 @@ from a local register.
 Detailed routing without that repair reached 10% of its first pass with 1,951
 violations and was stopped by the kernel for memory at 32.8 GB.
 
+Second clock tree and routing, band readies registered
+------------------------------------------------------
+
+The sixth placement (run record "Top placement", RTL of commit 9ac3180) was
+given its trees on the routed slice's views of commit c6ac698 and routed with
+the flow of commit ad67f6a at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first tree (594 um die)
+     - second tree (626 um die)
+   * - spread at the eight slice clock pins
+     - 0.7 ps
+     - 2.9 ps (302.7 to 305.6 ps)
+   * - top registers
+     - 484.0 to 579.8 ps
+     - 458.6 to 545.2 ps
+   * - setup after repair
+     - -33.9 ps
+     - +0.3 ps, TNS 0
+   * - hold buffers
+     - 3,543 (1.9% of cell area)
+     - 2,673 (1.33%, own check on the tree database)
+
+The clock-gate enables that failed after the first tree now start at local
+registers, and no functional path misses setup after the tree. The leaves
+carry two delay buffers each, because the tree balances the slice pins to
+the registers of the spine through the slice view's latency of 200.6 ps.
+That view latency is well below the routed slice's own tree (294 to 401 ps at
+SS), so the die's insertion delay is about 305 + 401 = 706 ps against 590 ps,
+and the tap balance has to be checked in flat timing.
+
+Global routing overflowed by 823 (M6 745, M7 41, M5 35, M4 2). Repair on its
+parasitics started at -176.4 ps over 25 endpoints, the worst at relay 3-4's
+lane select ``g_lane[0].take_low[0]``, and the incremental global route that
+follows it stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+``-allow_congestion`` does not reach the incremental route, so the repair was
+dropped from the global-route stage and left to an ECO on the routed top.
+Detailed routing from the global route then ran its first pass at 6 threads
+with 145 violations at 10%, but its memory grew by about 1 GB a minute, to
+32.6 GB at about 15% of the pass, and it was stopped before the machine ran
+out. The region query of the top holds 8.5 million V1 and 2.1 million M1
+shapes of the rail grid, against 1.3 million V1 shapes in the slice, which
+peaked at 15.9 GB.
+
 Open
 ----
 
-* The long readies into clock-gate enables (-262 ps at global route).
-* Detailed routing needs more memory than the machine had free at 5 threads,
-  or fewer threads.
-* The H-tree buffers were named like their nets, so a SPEF reader takes the
-  nets' internal nodes for pins of the buffers and drops the tree's wire
-  parasitics. The clock script now names them with a ``_buffer`` suffix; that
-  change has not been run.
-* No GDS: the top's GDS stage needs the slice's GDS.
+* Detailed routing of the top does not fit in the machine's 47 GB at 6
+  threads. Whether fewer threads bound its growth, or the rail grid's via
+  count drives it, is still to be measured.
+* Repair at global route stops on the remaining overflow (823, mostly M6), so
+  the -176.4 ps at global route has no repair before detailed routing.
+* The die's insertion delay (about 706 ps) against 590 ps: the slice's tree
+  is 112 ps over its 289 ps budget, and the H-tree pads its leaves by two
+  buffers to match the slice view's latency.
+* No GDS and no whole ``signoff run`` of the top.

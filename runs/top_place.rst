@@ -208,6 +208,26 @@ from its line arbiter's grant to its line register.
    Endpoint: u_relay_rows_1_2/line_word_n[381]$_DFF_P_
                                1.1   slack (MET)
 
+Sixth placement, band readies registered
+-----------------------------------------
+
+The RTL of commit 9ac3180 registers the band readies of the RwD and fabric
+response ports in each relay (see the plan, section Out of the slices), which
+adds 5,018 logic cells (45,695). The top was placed with the flow of commit
+d9060a1 on the routed slice's views (``make top-cts``, 8 threads). Placed WNS
+is +0.8 ps with TNS 0 at SS, 80,976 cells with 14,031.8 um² of cell area, and
+global routing overflows by 604 (M6 240, M5 221, M7 123, M3 16, M4 4). The
+worst path is the scan hop out of slice 7 (+112.1 ps); every functional path
+has positive slack.
+
+.. image:: pictures/top_cts_6.png
+   :width: 240
+
+The band units have no region, so placement draws their port registers into
+the spine toward the relays: the ``fab_rsp_`` port register sits about
+160 um from its pins. The longest placed runs of each spine hop are in the
+plan, section Latency.
+
 Open
 ----
 

@@ -37,9 +37,9 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
-# Setup. The margin covers the drift from the parasitics of this round to
-# sign-off's.
-repair_timing -setup -setup_margin 10 -sequence vt_swap
+# Setup. The margin covers the drift from the flow's timing to sign-off's,
+# which read the scan_out ports about 10 ps later.
+repair_timing -setup -setup_margin 20 -sequence vt_swap
 
 # Slew. The driver of each net over the limit takes the next faster flavour.
 set flavour_next {R L L SL}

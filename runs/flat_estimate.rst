@@ -1,0 +1,74 @@
+Flat timing estimate
+====================
+
+The top is not routed yet, so flat timing on extracted parasitics cannot run.
+``make own-flat-estimate`` runs the flat timing script on the top's netlist
+and placement parasitics from its clock-tree database (the second clock tree
+of the run record "Top clock tree"), with the eight slices as the routed
+netlist and its extracted SPEF (``read_spef -path`` for each instance). The
+top's wires, the H-tree's among them, take the platform's estimate, which
+puts clock wires at about 51 ohm/um against 19 ohm/um on M5. These figures
+are estimates and no sign-off result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - setup WNS
+     - -145.2 ps
+     - +93.6 ps
+     - 0
+   * - hold WNS
+     - -43.5 ps
+     - -145.5 ps
+     - 0
+   * - insertion delay, latest flop
+     - 894.9 ps
+     - 619.0 ps
+     - 590 ps
+   * - skew over 81,301 flops, ``core_clk``
+     - 242.1 ps
+     - 145.8 ps
+     - 100 ps
+   * - skew over 525 flops, ``ring_clk``
+     - 305.8 ps
+     - 287.8 ps
+     - 100 ps
+
+The latest flop is in slice 0's ingress beat group, behind its clock gate.
+The late clock path of a neighbouring ungated flop at SS shows where the time
+goes. It reaches the slice pin at about 480 ps, where the clock-tree stage
+read 305.6 ps with its own wire setting, and then spends 340 ps in the
+slice's tree. The gated beat groups add about 75 ps more.
+
+.. code-block:: text
+
+    35.7 ^ clock_root_buffer/Y (BUFx24_ASAP7_75t_L)
+   190.2 ^ clock_branch_north_buffer/Y (BUFx24_ASAP7_75t_L)
+   326.3 ^ clock_row_1_buffer/Y (BUFx16f_ASAP7_75t_L)
+   412.3 ^ clock_delay_5649545/Y (BUFx4_ASAP7_75t_R)
+   450.9 ^ clock_delay_5749546/Y (BUFx4_ASAP7_75t_R)
+   479.7 ^ clock_leaf_1_buffer/Y (BUFx16f_ASAP7_75t_L)
+   562.3 ^ u_slice_0/delaybuf_9_core_clk/Y (BUFx12_ASAP7_75t_R)
+   597.8 ^ u_slice_0/clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_R)
+   819.6 ^ u_slice_0/clkbuf_leaf_100_core_clk_regs/Y (BUFx8_ASAP7_75t_R)
+   820.0 ^ u_slice_0/u_ingress/dat_in_be[27]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+Both halves miss the plan's budgets (273 ps to the slice pin, 289 ps in the
+slice). The H-tree figure rests on the estimated wire RC and needs the routed
+top; the slice's figure is extracted. The slice tree is the first fix: the
+gated ingress beat groups are 256 flops each, spread over 86 um, and the tree
+builder pads the ungated branches to match them. The hold misses at FF are
+mostly on paths into the slices, where the slice's own tree is later than
+its view says.
+
+Open
+----
+
+* Flat timing on the routed top's extracted parasitics, at both corners.
+* ``ring_clk`` skew of about 300 ps between the top's ring stop and the
+  slices' ring stops. The ring's crossings are bounded by ``set_max_delay``
+  and its hops have 2.5 ns budgets, but the skew target covers it too.

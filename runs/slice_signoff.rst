@@ -1,0 +1,116 @@
+Slice ECO and whole sign-off
+============================
+
+The routed slice of the run record "Slice clock tree and routing" went
+through ``signoff run`` whole three times, with an ECO stage between the
+first and the later runs. Each run took about 30 minutes at ``-j 6``.
+
+First whole run
+---------------
+
+On the routed slice as it stood at commit c6ac698, 22 checks passed and
+six failed:
+
+.. code-block:: text
+
+   FAIL  routing   fail shorts: 82 shorts: VDD to ring_out_valid on M4 at 103.828 2.979 um, ...
+   FAIL  drc       fail rule/M4.AUX.3: 66 of 'M4 may not bend' at (103.80, 86.66) ...
+                   fail rule/M4.S.1: 48 of 'Min. vertical spacing between M4 : 24nm' ...
+   FAIL  lvs       fail shorts: 1 shorts: VDD to ring_in_addr[3] to ring_in_addr[7] to ring_in_data[10]
+   FAIL  slack     fail setup/func/SS: -0.021918 ns, 83 of 15678 endpoints miss
+                   fail output_setup/func/SS: -0.00516 ns, scan_lockup_1_core_clk/Q to scan_out[1]
+                   fail hold/shift/SS: -0.16715 ns, u_ring_stop/request to u_ring_stop/u_request_sync.first_stage/D
+   FAIL  electrical  fail slew/func/SS: 46 pins over; worst ... 0.2869 ns (at most 0.25)
+   ERROR record    runs/signoff.csv has no row for hmb_slice
+
+The shorts, the DRC markers and the LVS short have one cause. The supply ring
+runs on M5 along the pin edge (x 103.794 to 103.914 um), and where a rail meets
+it the via stack from M2 to M5 has an M4 pad. The slice's M4 pins lie on that
+edge (x 103.8 to 104.0 um), so every pin at a rail's height touches a pad or
+comes within the M4 spacing of one. The router does not see it, because the
+pins are fixed. The finish stage now removes the two upper vias of every
+supply stack within one M4 pitch of a signal pin (387 vias). The rails stay
+fed from the straps and the other edges of the ring, and IR drop did not move.
+
+The shift-mode hold misses run from ring-domain registers to the data inputs
+of core registers, which both clocks reach in phase in shift mode. Inside the
+slice no chain steps from the ring segment into a core segment, so those
+inputs are deselected and their values are never captured. The shift SDC now
+cuts hold from ``ring_clk`` to the core registers' data pins, with that reason.
+A first form that cut hold from clock to clock also cut the ``scan_out[7]``
+port, which the ``constrained`` check caught in the third run.
+
+ECO stage
+---------
+
+The first ECO repaired slew, setup and hold with buffers and resizing (358
+cells changed, 735 nets cleared) and routed again. The detailed router routed
+every net again from new guides and reached 754,054 violations at 30% of its
+first pass, so it was stopped. The ECO now changes only threshold flavours,
+whose layouts match, and leaves every wire in place:
+
+* ``repair_timing -setup -setup_margin 10 -sequence vt_swap`` (237 cells),
+* the driver of each net over the slew limit one flavour faster (13 cells),
+* a cell on a hold-missing path one flavour slower where setup allows (none
+  needed).
+
+Two traps were met on the way. The resizer crashed in
+``GlobalRouter::addDirtyNet`` when the global router had no state, and with
+the global router started, its parasitic updates removed the wires of every
+net on a changed cell (673 opens in the second whole run, which was stopped).
+The ECO therefore replays its swaps on a second copy of the routed database,
+checks that every signal net keeps its wires, and writes that copy.
+
+Third whole run
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - third run
+   * - setup WNS at SS, inside the slice
+     - -21.9 ps (83 endpoints)
+     - +10.0 ps
+   * - output setup at SS
+     - -5.2 ps (``scan_out[1]``)
+     - -0.3 ps (``scan_out[6]``)
+   * - hold WNS, functional (FF) / shift (SS)
+     - +4.3 ps / -167.2 ps
+     - +4.3 ps / +19.8 ps
+   * - pins over the slew limit at SS
+     - 46 (worst 287 ps)
+     - 21 (worst 286 ps)
+   * - routing shorts, DRC rules failed, LVS shorts
+     - 82, 2, 1
+     - 0, 0, 0
+   * - IR drop VDD / VSS
+     - 0.73% / 0.67%
+     - 0.73% / 0.67%
+   * - SLVT share (own check)
+     - 13.6%
+     - 14.9%
+
+The third run (flow of commit ad67f6a) passed 24 checks, lvs, routing and drc
+among them, and failed four: ``slack`` on the ``scan_out[6]`` output budget by
+0.3 ps, ``electrical`` on 21 pins over 250 ps of slew at SS (6 at TT and FF),
+``constrained`` on the hold cut of ``scan_out[7]`` described above, and
+``record``, since no run has been recorded yet. The narrowed shift SDC passed
+``sdc``, ``constrained``, ``exceptions`` and ``slack`` in shift mode in a run of
+those checks alone. The DRC deck ran on 36 of the slice's 154 windows, as
+signoff samples them. Clock skew at sign-off is 101.1 ps, and the port
+registers are within 34.5 ps of the mean arrival (limit 50 ps).
+
+The project's own checks on the finished slice passed: hold buffers 4.06% of
+cell area, SLVT 14.9% of cells, utilization 53.5% against 54%.
+
+Open
+----
+
+* 21 pins over the slew limit, on nets whose drivers are already SLVT. They
+  need a larger driver or a buffer, so an ECO that the router can finish with
+  a few rerouted nets.
+* The ``scan_out[6]`` output budget misses by 0.3 ps in the functional mode,
+  where scan is idle.
+* No recorded run (``runs/signoff.csv``).
