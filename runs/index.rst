@@ -163,3 +163,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 14,984 (4_cts)
      - ad67f6a
+   * - `Slice ECO and whole sign-off <slice_signoff.rst>`__, fourth whole run
+     - signoff (electrical fails)
+     - +11.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 6,147
+     - a5905a2

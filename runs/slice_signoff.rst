@@ -2,7 +2,7 @@ Slice ECO and whole sign-off
 ============================
 
 The routed slice of the run record "Slice clock tree and routing" went
-through ``signoff run`` whole three times, with an ECO stage between the
+through ``signoff run`` whole four times, with an ECO stage between the
 first and the later runs. Each run took about 30 minutes at ``-j 6``.
 
 First whole run
@@ -49,7 +49,8 @@ every net again from new guides and reached 754,054 violations at 30% of its
 first pass, so it was stopped. The ECO now changes only threshold flavours,
 whose layouts match, and leaves every wire in place:
 
-* ``repair_timing -setup -setup_margin 10 -sequence vt_swap`` (237 cells),
+* ``repair_timing -setup -sequence vt_swap`` with a margin of 10 ps (237
+  cells), and 20 ps in the fourth run (420 cells),
 * the driver of each net over the slew limit one flavour faster (13 cells),
 * a cell on a hold-missing path one flavour slower where setup allows (none
   needed).
@@ -61,8 +62,8 @@ net on a changed cell (673 opens in the second whole run, which was stopped).
 The ECO therefore replays its swaps on a second copy of the routed database,
 checks that every signal net keeps its wires, and writes that copy.
 
-Third whole run
----------------
+Third and fourth whole runs
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -70,40 +71,52 @@ Third whole run
    * - figure
      - first run
      - third run
+     - fourth run
    * - setup WNS at SS, inside the slice
      - -21.9 ps (83 endpoints)
      - +10.0 ps
+     - +11.4 ps
    * - output setup at SS
      - -5.2 ps (``scan_out[1]``)
      - -0.3 ps (``scan_out[6]``)
+     - met
    * - hold WNS, functional (FF) / shift (SS)
      - +4.3 ps / -167.2 ps
+     - +4.3 ps / +19.8 ps
      - +4.3 ps / +19.8 ps
    * - pins over the slew limit at SS
      - 46 (worst 287 ps)
      - 21 (worst 286 ps)
+     - 21 (worst 286 ps)
    * - routing shorts, DRC rules failed, LVS shorts
      - 82, 2, 1
      - 0, 0, 0
+     - 0, 0, 0
    * - IR drop VDD / VSS
+     - 0.73% / 0.67%
      - 0.73% / 0.67%
      - 0.73% / 0.67%
    * - SLVT share (own check)
      - 13.6%
      - 14.9%
+     - 15.3%
 
 The third run (flow of commit ad67f6a) passed 24 checks, lvs, routing and drc
 among them, and failed four: ``slack`` on the ``scan_out[6]`` output budget by
 0.3 ps, ``electrical`` on 21 pins over 250 ps of slew at SS (6 at TT and FF),
 ``constrained`` on the hold cut of ``scan_out[7]`` described above, and
-``record``, since no run has been recorded yet. The narrowed shift SDC passed
-``sdc``, ``constrained``, ``exceptions`` and ``slack`` in shift mode in a run of
-those checks alone. The DRC deck ran on 36 of the slice's 154 windows, as
-signoff samples them. Clock skew at sign-off is 101.1 ps, and the port
+``record``, since no run had been recorded. The flow reads the ``scan_out``
+ports about 10 ps earlier than sign-off, so the fourth run took the ECO's
+setup margin to 20 ps.
+
+The fourth run (flow of commit a5905a2, ``--record``) passed 26 checks and
+failed only ``electrical``, on the same 21 pins. ``signoff run --record``
+wrote its figures to ``runs/signoff.csv``. The DRC deck ran on 36 of the
+slice's 154 windows, as signoff samples them. Clock skew at sign-off is 101.1 ps, and the port
 registers are within 34.5 ps of the mean arrival (limit 50 ps).
 
 The project's own checks on the finished slice passed: hold buffers 4.06% of
-cell area, SLVT 14.9% of cells, utilization 53.5% against 54%.
+cell area, SLVT 15.3% of cells, utilization 53.5% against 54%.
 
 Open
 ----
@@ -111,6 +124,6 @@ Open
 * 21 pins over the slew limit, on nets whose drivers are already SLVT. They
   need a larger driver or a buffer, so an ECO that the router can finish with
   a few rerouted nets.
-* The ``scan_out[6]`` output budget misses by 0.3 ps in the functional mode,
-  where scan is idle.
-* No recorded run (``runs/signoff.csv``).
+* The supply ring's stacks on the pin edge are removed after routing. The
+  power grid script should keep the ring off that edge in the first place,
+  which changes the floorplan stage and so needs the slice routed again.

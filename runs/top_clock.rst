@@ -132,14 +132,16 @@ with 145 violations at 10%, but its memory grew by about 1 GB a minute, to
 32.6 GB at about 15% of the pass, and it was stopped before the machine ran
 out. The region query of the top holds 8.5 million V1 and 2.1 million M1
 shapes of the rail grid, against 1.3 million V1 shapes in the slice, which
-peaked at 15.9 GB.
+peaked at 15.9 GB. A second trial at 2 threads started detail routing at
+4.3 GB and stood at 9.3 GB 16 minutes later, before its first progress line
+at 10%, so the growth follows the work done rather than the thread count.
 
 Open
 ----
 
-* Detailed routing of the top does not fit in the machine's 47 GB at 6
-  threads. Whether fewer threads bound its growth, or the rail grid's via
-  count drives it, is still to be measured.
+* Detailed routing of the top does not fit in the machine's 47 GB, at 6
+  threads or at 2. Whether the rail grid's via count or the long spine nets
+  drive its growth is still to be measured.
 * Repair at global route stops on the remaining overflow (823, mostly M6), so
   the -176.4 ps at global route has no repair before detailed routing.
 * The die's insertion delay (about 706 ps) against 590 ps: the slice's tree
