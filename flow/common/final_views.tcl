@@ -20,6 +20,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set name ${design}_[string tolower $corner]
 write_spef $output/$name.spef
+read_spef $output/$name.spef
 write_timing_model -library_name $name -cell_name $design $output/$name.lib
 
 if {$corner eq "SS"} {
