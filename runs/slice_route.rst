@@ -131,15 +131,52 @@ violations, the worst 287 ps against 250 ps on ingress beat data inputs.
    ring_clk   flop       58     85.7     87.2     88.3      2.6
    hold buffers 2425, 247.5 um2, 4.03% of cell area
 
+LVT clock tree trial
+--------------------
+
+The slice's share of the insertion delay is 289 ps, and the routed RVT tree
+reached 401 ps. A trial from the same placement built the tree from LVT
+buffers (BUFx4, BUFx8 and BUFx12, root and register-file taps too) and went
+on through global routing and its repair, with the scripts otherwise as in
+commit a5905a2. It was not routed in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RVT tree
+     - LVT tree
+   * - flops after the tree (estimate)
+     - 296 to 375 ps, spread 79 ps
+     - 257.4 to 305.2 ps, spread 47.9 ps
+   * - flops at global route (estimate)
+     - 313.7 to 447.1 ps, spread 133.4 ps
+     - 268.8 to 374.5 ps, spread 105.6 ps
+   * - register files at global route
+     - 311.2 to 319.9 ps
+     - 253.7 to 281.1 ps
+   * - hold buffers at global route
+     - 2,425 (4.03% of cell area)
+     - 1,869 (3.13%)
+   * - setup after repair at global route
+     - -2.3 ps, TNS -8.0 ps
+     - -3.4 ps, TNS -30.0 ps
+   * - utilization at global route
+     - 53.5%
+     - 53.1%
+
+The flow now uses the LVT tree. The routed RVT tree came out about 40 ps
+earlier and 26 ps tighter than its global-route estimate, so the routed LVT
+tree should land near 340 ps, still over 289 ps. The gated ingress beat
+groups remain the latest sinks.
+
 Open
 ----
 
 * Setup -21.9 ps, TNS -757.7 ps and 46 slew violations on the routed slice,
-  for an ECO stage.
+  for an ECO stage (done, run record "Slice ECO and whole sign-off").
 * Skew 107.5 ps routed against 100 ps, and insertion delay 401 ps against the
-  plan's 289 ps for the slice.
-* The sign-off checks that need the routed database (routing, drc, lvs,
-  corners, parasitics, slack, clocks, electrical, power, ir) have not run.
-  Run on the globally routed database with a scratch configuration, size,
-  structure, equiv, rtl, gatesim (24 of 24), crossings (7 of 7 after five
-  ``[[crossing]]`` entries), placement, grid and macros passed.
+  plan's 289 ps for the slice. The LVT tree above is in the flow but not yet
+  routed.
+* The whole sign-off runs are in the run record "Slice ECO and whole
+  sign-off".

@@ -34,9 +34,11 @@ foreach inst $macro_insts {
 }
 
 # core_clk and ring_clk trees
+# The tree uses LVT buffers. With RVT ones the routed tree reached 401 ps,
+# over the slice's share of the insertion delay limit.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -76,7 +78,7 @@ proc macro_pin_arrivals {} {
 set macro_lead 50
 set macro_tap_reach 60
 set dbu [$block getDbUnitsPerMicron]
-set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_row_x0 [tcl::mathfunc::min {*}[lmap inst $macro_insts {[$inst getBBox] xMin}]]
 set macro_row_x1 [tcl::mathfunc::max {*}[lmap inst $macro_insts {[$inst getBBox] xMax}]]
 set macro_row_y0 [tcl::mathfunc::min {*}[lmap inst $macro_insts {[$inst getBBox] yMin}]]
