@@ -65,10 +65,51 @@ builder pads the ungated branches to match them. The hold misses at FF are
 mostly on paths into the slices, where the slice's own tree is later than
 its view says.
 
+With corrected slice views
+--------------------------
+
+The slice's routed views had been written without their extracted
+parasitics loaded, so the slow view gave a clock tree path of 149.8 to
+251.3 ps where the routed tree takes 233.9 to 350.8 ps, and the H-tree was
+balanced to a slice latency of 200.6 ps. With the views written again from
+the SPEF (commit 46e5cd6) the top's clock tree was rebuilt on the same
+placement in a scratch folder: the tree balances to 292.3 ps, the leaves
+need no delay buffers, and the slice pins sit at 241.8 to 243.2 ps (setup
+-0.2 ps after repair, 2,882 hold buffers). ``make own-flat-estimate`` on that
+database gave at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first tree
+     - tree on the corrected views
+   * - skew over all flops, ``core_clk``
+     - 242.1 ps
+     - 133.0 ps
+   * - insertion delay, latest flop
+     - 894.9 ps
+     - 816.4 ps
+   * - hold WNS
+     - -43.5 ps
+     - -45.2 ps
+   * - setup WNS
+     - -145.2 ps
+     - -490.4 ps
+
+The skew halves, because the spine's registers now meet the slices' own
+trees. The setup figure is dominated by one kind of path, relay 1-2's snoop
+address into slice 0, where a hold buffer at the slice's input takes
+1,040 ps under the slew that the estimated top wire gives at the pin. The
+clock tree stage read 330 ps of slew at such a pin, over the 250 ps limit, so
+the top's repair does not yet hold the slew at the slice pins.
+
 Open
 ----
 
 * Flat timing on the routed top's extracted parasitics, at both corners.
+* Slew at the slice pins from the top's long nets (330 ps at the clock tree
+  stage), which the top's repair must hold to 250 ps.
 * ``ring_clk`` skew of about 300 ps between the top's ring stop and the
   slices' ring stops. The ring's crossings are bounded by ``set_max_delay``
   and its hops have 2.5 ns budgets, but the skew target covers it too.

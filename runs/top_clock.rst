@@ -113,8 +113,10 @@ registers, and no functional path misses setup after the tree. The leaves
 carry two delay buffers each, because the tree balances the slice pins to
 the registers of the spine through the slice view's latency of 200.6 ps.
 That view latency is well below the routed slice's own tree (294 to 401 ps at
-SS), so the die's insertion delay is about 305 + 401 = 706 ps against 590 ps,
-and the tap balance has to be checked in flat timing.
+SS), because the views were written without their extracted parasitics
+loaded. The die's insertion delay is about 305 + 401 = 706 ps against
+590 ps. With views written from the SPEF the tree balances to 292.3 ps and
+needs no delay buffers on the leaves (run record "Flat timing estimate").
 
 Global routing overflowed by 823 (M6 745, M7 41, M5 35, M4 2). Repair on its
 parasitics started at -176.4 ps over 25 endpoints, the worst at relay 3-4's
