@@ -16,6 +16,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# electrical limits
+# The slices' port budgets assume their inputs within the slice's own slew
+# limit, which the top's long nets into the slice pins broke (330 ps).
+set_max_transition 250 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
