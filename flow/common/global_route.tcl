@@ -21,7 +21,10 @@ report_stage 5_1_route_estimate
 # repair, each step followed by legalization and an incremental route
 # Buffers that repair puts on the wires across the macro row have to move
 # out of its 28 um, further than the placer's default of 27 um.
-repair_design
+# Slew is repaired to 20% below the limit, because the routed wires came out
+# up to 14% slower than their global-route estimate (286 ps against 250 ps
+# at sign-off, on the output registers' data pins).
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {40 40}
 global_route -end_incremental
