@@ -19,9 +19,17 @@ source flow/common/reports.tcl
 # net marked as a clock, and it put the H-tree on M2 and M3 when that range
 # was the signals'. Only the H-tree nets keep the mark, so that they route
 # on M6 and M7 while the trees below the taps use every layer.
+# The same nets alone keep a non-default rule. Where congestion remains, the
+# router drops the rule from about 50 nets at a time and routes again, and
+# with the tree builder's rules on some 500 nets that took over 80 minutes.
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![regexp {^clock_(trunk|branch_[a-z]+|row_[0-9]|leaf_[0-9])$} [$net getName]]} {
-    $net setSigType SIGNAL
+  if {![regexp {^clock_(trunk|branch_[a-z]+|row_[0-9]|leaf_[0-9])$} [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M6-M7
