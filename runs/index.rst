@@ -172,3 +172,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 0
      - 6,147
      - a5905a2
+   * - `Slice routing <slice_route.rst>`__, fifth build (LVT tree, slew margin)
+     - 5_1_grt; first detailed route stopped at 166 violations, second running
+     - -4.6
+     - -41.8
+     - +8.6
+     - 0
+     - 166 (router, first detailed route)
+     - 6,107
+     - 8abd127
+   * - `Top router memory trials <top_clock.rst>`__ (placed slice views)
+     - 5_1_grt, detailed route stopped near 13 GB
+     - not judged
+     - not judged
+     - not judged
+     - 4,405
+     - not run
+     - not measured
+     - 481b7a3

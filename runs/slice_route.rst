@@ -170,13 +170,64 @@ earlier and 26 ps tighter than its global-route estimate, so the routed LVT
 tree should land near 340 ps, still over 289 ps. The gated ingress beat
 groups remain the latest sinks.
 
+Fifth build: LVT tree, slew margin
+----------------------------------
+
+The machine's build folder was lost, so the slice was built again from
+synthesis with the flow of commit 8abd127 at 8 threads: the LVT clock tree,
+slew repair at global route aimed 20% under the limit (commit a23458a), and
+the ring's supply vias beside the edge pins removed before detailed routing.
+Placement and the tree came out as in the LVT trial above (flops 257.4 to
+305.2 ps after the tree, setup +0.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LVT trial
+     - fifth build
+   * - flops at global route (estimate)
+     - 268.8 to 374.5 ps, spread 105.6 ps
+     - 268.8 to 332.0 ps, spread 63.1 ps
+   * - register files at global route
+     - 253.7 to 281.1 ps
+     - 253.7 to 281.1 ps
+   * - hold buffers at global route
+     - 1,869 (3.13%)
+     - 1,699 (2.84%)
+   * - setup after repair at global route
+     - -3.4 ps, TNS -30.0 ps
+     - -4.6 ps, TNS -41.8 ps
+   * - utilization at global route
+     - 53.1%
+     - 53.2%
+
+The two runs differ before global route only in the slew margin, and the
+latest flops moved 42 ps earlier with it.
+
+A first detailed route of this build kept 166 violations from its seventh
+iteration on, every one a short or a spacing violation on M4 at x 103.8 um
+between an edge pin and a pad of the ring's via stacks:
+
+.. code-block:: text
+
+   violation type: Short
+           bbox = (103.8020, 133.1040) - (103.9060, 133.1220) on Layer M4
+   [INFO DRT-0199]   Number of violations = 166.
+
+The router cannot move the fixed pins, so it would have spent its remaining
+iterations, about 2.5 minutes each, on them. It was stopped after the
+seventeenth. The finish stage had removed the same 387 vias after routing;
+the detailed-route stage now removes them before the router starts.
+
 Open
 ----
 
 * Setup -21.9 ps, TNS -757.7 ps and 46 slew violations on the routed slice,
   for an ECO stage (done, run record "Slice ECO and whole sign-off").
 * Skew 107.5 ps routed against 100 ps, and insertion delay 401 ps against the
-  plan's 289 ps for the slice. The LVT tree above is in the flow but not yet
-  routed.
+  plan's 289 ps for the slice. The fifth build has the LVT tree and reads
+  332.0 ps and a spread of 63.1 ps at global route, still over 289 ps; its
+  detailed route had not finished when this record was written.
 * The whole sign-off runs are in the run record "Slice ECO and whole
   sign-off".

@@ -138,12 +138,68 @@ peaked at 15.9 GB. A second trial at 2 threads started detail routing at
 4.3 GB and stood at 9.3 GB 16 minutes later, before its first progress line
 at 10%, so the growth follows the work done rather than the thread count.
 
+Router memory trials
+--------------------
+
+A scratch top was built to measure the router's memory: the RTL of commit
+9ac3180 with the flow of commit 481b7a3, on the placed slice's views, from
+floorplan to the tree. That view gives a tree latency of 419.8 ps, so the
+H-tree padded its leaves for it and the scratch's timing (-1,393 ps at global
+route) means nothing. Its global route ran from the tree database before
+repair.
+
+With the tree builder's non-default rules on 502 nets, the global router
+dropped them about 50 nets at a time and ran its extra iterations again:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_relay_rows_3_4\/slot\[2\].answer_low_clk
+   [INFO GRT-0102] Start extra iteration 1/10
+
+It was in its ninth such round after 90 minutes and was stopped. The flow
+now clears the rule on every net except the thirteen H-tree nets before the
+global route, which then took 16 minutes (overflow 4,405, of which M6 3,340
+and M7 1,062). Most of the overflow lies in gcells with no horizontal
+capacity along the slices' edges, where the top's stacks from the M8 straps
+land on the slices' M5 ring and straps.
+
+Detailed routing then ran from that global route at 4 threads, three times,
+each stopped near 13 GB. Minutes count from the start of routing, after pin
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - at the start of routing
+     - at 10% of the first pass
+     - last reading
+   * - as the flow runs it
+     - 5.2 GB
+     - 12.3 GB, 14 min
+     - 13.9 GB, 16 min
+   * - jemalloc in place of the C library's allocator
+     - 3.8 GB
+     - 9.9 GB, 10 min
+     - 13.4 GB, 14 min
+   * - the 2,317 rail via arrays (M1 to M2) removed
+     - 4.9 GB
+     - 6.9 GB, 9 min
+     - 11.9 GB, 20 min
+
+The allocator is not the cause, since jemalloc grew as fast. The rail vias
+account for a few gigabytes, and without them the growth still ran at about
+0.35 GB a minute. The memory follows the routed work, so the first pass of
+the top would need several times the machine's 47 GB at this rate. The
+spine's wiring (3.3 million um at global route, against 0.42 million in the
+slice) is the next suspect.
+
 Open
 ----
 
 * Detailed routing of the top does not fit in the machine's 47 GB, at 6
-  threads or at 2. Whether the rail grid's via count or the long spine nets
-  drive its growth is still to be measured.
+  threads or at 2. Neither the allocator nor the rail vias explain its
+  growth (section "Router memory trials").
 * Repair at global route stops on the remaining overflow (823, mostly M6), so
   the -176.4 ps at global route has no repair before detailed routing.
 * The die's insertion delay (about 706 ps) against 590 ps: the slice's tree
