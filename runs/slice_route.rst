@@ -220,6 +220,33 @@ iterations, about 2.5 minutes each, on them. It was stopped after the
 seventeenth. The finish stage had removed the same 387 vias after routing;
 the detailed-route stage now removes them before the router starts.
 
+The second detailed route, from the same global route with those vias
+removed first, went down as follows, at a peak of 16.2 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations after it
+     - 18,281
+     - 3,657
+     - 3,293
+     - 106
+     - 3
+     - 2
+     - 2
+
+It was in its seventh iteration, the router's first on stubborn tiles, when
+this record was written, so the ECO, the GDS, the routed views and the whole
+sign-off of this build have not run.
+
 Open
 ----
 
@@ -228,6 +255,7 @@ Open
 * Skew 107.5 ps routed against 100 ps, and insertion delay 401 ps against the
   plan's 289 ps for the slice. The fifth build has the LVT tree and reads
   332.0 ps and a spread of 63.1 ps at global route, still over 289 ps; its
-  detailed route had not finished when this record was written.
+  detailed route stood at 2 violations and had not finished when this
+  record was written.
 * The whole sign-off runs are in the run record "Slice ECO and whole
   sign-off".

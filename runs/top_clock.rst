@@ -159,9 +159,11 @@ dropped them about 50 nets at a time and ran its extra iterations again:
 It was in its ninth such round after 90 minutes and was stopped. The flow
 now clears the rule on every net except the thirteen H-tree nets before the
 global route, which then took 16 minutes (overflow 4,405, of which M6 3,340
-and M7 1,062). Most of the overflow lies in gcells with no horizontal
-capacity along the slices' edges, where the top's stacks from the M8 straps
-land on the slices' M5 ring and straps.
+and M7 1,062). The congestion report places most of the listed horizontal
+overflow in gcells with no capacity at x 200 to 210 um, along the spine-facing
+edge of the east column in rows 2 and 3. The top's supply stacks that land
+there on the slices' M5 ring are not the cause: with the 2,940 stacked vias
+within 1 um of a slice edge removed, the same global route gave 4,398.
 
 Detailed routing then ran from that global route at 4 threads, three times,
 each stopped near 13 GB. Minutes count from the start of routing, after pin
