@@ -205,9 +205,10 @@ Placement and the tree came out as in the LVT trial above (flops 257.4 to
 The two runs differ before global route only in the slew margin, and the
 latest flops moved 42 ps earlier with it.
 
-A first detailed route of this build kept 166 violations from its seventh
-iteration on, every one a short or a spacing violation on M4 at x 103.8 um
-between an edge pin and a pad of the ring's via stacks:
+The first detailed route of this build (scripts of commit a23458a) kept 166
+violations from its seventh iteration on. All but one were shorts or spacing
+violations on M4 at x 103.8 um between an edge pin and a pad of the ring's
+via stacks:
 
 .. code-block:: text
 
