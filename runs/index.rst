@@ -173,12 +173,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 6,147
      - a5905a2
    * - `Slice routing <slice_route.rst>`__, fifth build (LVT tree, slew margin)
-     - 5_1_grt; first detailed route stopped at 166 violations, second at 2 and still running
+     - 5_2_route; first detailed route stopped at 166 violations, second clean
      - -4.6
      - -41.8
      - +8.6
      - 0
-     - 2 (router, second detailed route, unfinished)
+     - 0 (router, second detailed route)
      - 6,107
      - 8abd127
    * - `Top router memory trials <top_clock.rst>`__ (placed slice views)

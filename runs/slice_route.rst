@@ -235,6 +235,7 @@ removed first, went down as follows, at a peak of 16.2 GB:
      - 4
      - 5
      - 6
+     - 7
    * - violations after it
      - 18,281
      - 3,657
@@ -243,10 +244,12 @@ removed first, went down as follows, at a peak of 16.2 GB:
      - 3
      - 2
      - 2
+     - 0
 
-It was in its seventh iteration, the router's first on stubborn tiles, when
-this record was written, so the ECO, the GDS, the routed views and the whole
-sign-off of this build have not run.
+It routed clean in its seventh iteration, the router's first on stubborn
+tiles, 2 h 41 min of routing by its own count, with other runs sharing the machine. The
+ECO, the GDS, the routed views and the whole sign-off of this build had not
+run when this record was written.
 
 Open
 ----
@@ -255,8 +258,7 @@ Open
   for an ECO stage (done, run record "Slice ECO and whole sign-off").
 * Skew 107.5 ps routed against 100 ps, and insertion delay 401 ps against the
   plan's 289 ps for the slice. The fifth build has the LVT tree and reads
-  332.0 ps and a spread of 63.1 ps at global route, still over 289 ps; its
-  detailed route stood at 2 violations and had not finished when this
-  record was written.
+  332.0 ps and a spread of 63.1 ps at global route, still over 289 ps. It
+  is routed clean; its ECO and sign-off have not run.
 * The whole sign-off runs are in the run record "Slice ECO and whole
   sign-off".
