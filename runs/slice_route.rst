@@ -247,9 +247,9 @@ removed first, went down as follows, at a peak of 16.2 GB:
      - 0
 
 It routed clean in its seventh iteration, the router's first on stubborn
-tiles, 2 h 41 min of routing by its own count, with other runs sharing the machine. The
-ECO, the GDS, the routed views and the whole sign-off of this build had not
-run when this record was written.
+tiles, 2 h 41 min of routing by its own count, with other runs sharing the
+machine. The ECO, the GDS, the routed views and the whole sign-off of this
+build had not run when this record was written.
 
 Open
 ----
