@@ -190,3 +190,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not measured
      - 481b7a3
+   * - `Slice ECO and whole sign-off <slice_signoff.rst>`__, fifth whole run
+     - signoff (clocks fails, electrical open)
+     - +20.0
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 6,054
+     - 8abd127

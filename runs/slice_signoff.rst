@@ -118,12 +118,73 @@ registers are within 34.5 ps of the mean arrival (limit 50 ps).
 The project's own checks on the finished slice passed: hold buffers 4.06% of
 cell area, SLVT 15.3% of cells, utilization 53.5% against 54%.
 
+Fifth whole run
+---------------
+
+The fifth build of the slice (flow of commit 8abd127, record "Slice clock
+tree and routing", section "Fifth build") went through its ECO, GDS and
+routed views and then ``signoff run --record`` whole at ``-j 8`` (19 min).
+Before the ECO the routed slice missed setup by 25.8 ps (TNS -896.8 ps); the
+ECO swapped 413 cells to a faster flavour for setup and 3 slew drivers, and
+ended at +17.3 ps in the flow's own timing.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_slice (not signed off): 25 passed; failed: clocks; open: electrical
+   fail slew/func/SS: 5 pins over; worst u_ingress/_4714_/A 0.2969 ns (at most 0.25), u_ingress/_4701_/A 0.2954 ns
+   fail slew/func/TT: 61.58 ps (at most 60), u_pending_table/g_entry[1].entry_line_addr[44]$_DFF_P_/CLK; 2 of 7466 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run
+     - fifth run
+   * - setup WNS at SS, inside the slice
+     - +11.4 ps
+     - +20.0 ps
+   * - output setup at SS
+     - met
+     - +4.6 ps (``scan_out[1]``)
+   * - hold WNS at FF
+     - +4.3 ps
+     - +0.8 ps
+   * - data pins over the slew limit at SS
+     - 21 (worst 286 ps)
+     - 5 (worst 297 ps)
+   * - clock pins over the slew limit at TT
+     - 0
+     - 2 (worst 61.6 ps against 60 ps)
+   * - IR drop VDD / VSS
+     - 0.73% / 0.67%
+     - 0.73% / 0.67%
+   * - mutants caught, all / control
+     - 29/30, 18/20
+     - 29/30, 18/20
+   * - lines, branches covered
+     - 99.2%, 99.0%
+     - 99.2%, 99.0%
+
+The slew repair at global route took the data misses from 21 pins to 5, but
+what remains is worse. The two worst are single-load nets in ``u_ingress``
+from a BUFx2 (already SLVT) beside the east pin edge at x 101 um to an
+inverter at x 37 to 42 um, 85 um apart, with 31 fF of routed wire. Only a
+larger driver or a buffer halfway fixes them, and the ECO changes flavours
+only. The next build limits the length of a driven wire in
+the placement and global-route repairs.
+
+The two clock pins over 60 ps at TT are flops on one leaf net below the
+clock gate of pending entry 1, driven by an LVT BUFx12 with five sinks. A faster flavour for the leaf buffer keeps the layout, so the
+ECO can apply it to clock nets as it does to data nets. Neither fix has run.
+
 Open
 ----
 
-* 21 pins over the slew limit, on nets whose drivers are already SLVT. They
-  need a larger driver or a buffer, so an ECO that the router can finish with
-  a few rerouted nets.
+* 5 pins over the slew limit at SS in the fifth run (21 in the fourth), on
+  nets whose drivers are already SLVT. They need a larger driver or a buffer,
+  so a limit on driven wire length before routing, or an ECO that the router
+  can finish with a few rerouted nets.
+* 2 clock pins at 61.6 ps against 60 ps at TT in the fifth run.
 * The supply ring's stacks on the pin edge are removed after routing. The
   power grid script should keep the ring off that edge in the first place,
   which changes the floorplan stage and so needs the slice routed again.
