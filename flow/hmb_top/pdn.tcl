@@ -38,7 +38,11 @@ add_pdn_stripe -grid top -layer M8 -width $strap89_width -spacing $strap89_spaci
   -offset $strap8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $strap89_width -spacing $strap89_spacing -pitch $strap89_pitch \
   -offset $strap9_offset -extend_to_boundary
-add_pdn_connect -grid top -layers {M1 M2}
+# The rails overlap along their whole length, and a V1 array at the minimum
+# pitch puts some 8 million cuts into the top, each a shape that the
+# detailed router loads. One cut every 0.54 um still leaves no cell more
+# than 0.27 um of M1 from its rail via.
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid top -layers {M2 M5}
 # V6 and V7 need 78 nm between cuts, V8 114 nm; pdngen packs them closer.
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
