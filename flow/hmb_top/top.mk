@@ -10,6 +10,8 @@ TOP_SETUP := flow/hmb_top/setup.tcl flow/hmb_top/libs.tcl
 TOP_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/views
 TOP_LAYOUT_ENV := BUILD_DIR=$(TOP) SLICE_VIEWS=$(SLICE)/final
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
+# Detailed routing runs on more threads, since nothing else runs beside it.
+TOP_ROUTE_THREADS := 12
 
 # Synthesis needs the slice only as a black box, so it reads the placed
 # slice's views, as CI does. Floorplan and every later stage read the
@@ -83,7 +85,7 @@ $(TOP)/stamps/groute.$(TOP_GROUTE_KEY): $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 
 $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 	rm -f $(TOP)/stamps/route.*
-	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+	$(TOP_LAYOUT_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 	touch $@
 
 # Fill and netlist, then the GDS with the cells' and the slices' layouts
