@@ -7,7 +7,7 @@
 
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
-set corners {SS FF}
+set corners {SS TT FF}
 set input $build/5_2_route.odb
 set clock_tree_built 1
 source flow/common/open.tcl
@@ -54,12 +54,11 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set net [get_nets -of_objects [get_pins $pin_name]]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     }
   }
   set swapped 0
-  foreach name [lsort -unique $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [lsort -unique $drivers] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
       continue
@@ -70,26 +69,75 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "eco: slew round $round, $swapped drivers swapped"
 }
 
+# Clock slew. Sign-off holds the flops' clock pins to 60 ps at the typical
+# corner. The driver of a clock net with a flop over 57 ps there takes the
+# next faster flavour.
+set clock_slew_limit 57
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+      continue
+    }
+    # the capture runs its body at the global level
+    set ::slew_pin $pin
+    sta::with_output_to_variable slew_line {
+      report_slews -scenes TT $::slew_pin
+    }
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $slew_line -> rise fall]} {
+      error "eco: no slew for [get_full_name $pin]: $slew_line"
+    }
+    if {max($rise, $fall) <= $clock_slew_limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stem[dict get $flavour_next $flavour]]
+    incr swapped
+  }
+  puts "eco: clock slew round $round, $swapped drivers swapped"
+}
+
 # Hold. A cell on a path that misses hold takes the next slower flavour,
 # where its setup slack allows.
 set flavour_slower {SL L L R}
 for {set round 1} {$round <= 3} {incr round} {
-  set swapped 0
+  # The paths are read in full first. A slack query or a swap starts a new
+  # search, which frees them.
+  set path_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
+    lappend path_pins [[$path_end path] pins]
+  }
+  set chosen {}
+  foreach pins $path_pins {
+    foreach pin $pins {
       if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour] || [get_property $pin slack_max] < 40} {
         continue
       }
-      $inst swapMaster [[ord::get_db] findMaster $stem[dict get $flavour_slower $flavour]]
-      incr swapped
+      lappend chosen [list $inst $stem[dict get $flavour_slower $flavour]]
       break
     }
   }
+  set chosen [lsort -unique $chosen]
+  foreach choice $chosen {
+    lassign $choice inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  set swapped [llength $chosen]
   puts "eco: hold round $round, $swapped cells swapped"
   if {$swapped == 0} {
     break

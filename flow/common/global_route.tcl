@@ -24,7 +24,7 @@ report_stage 5_1_route_estimate
 # Slew is repaired to 20% below the limit, because the routed wires came out
 # up to 14% slower than their global-route estimate (286 ps against 250 ps
 # at sign-off, on the output registers' data pins).
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement -max_displacement {40 40}
 global_route -end_incremental

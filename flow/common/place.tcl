@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M2-$max_layer 0.25
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_connect
 detailed_placement
 write_db $build/3_2_repair.odb

@@ -15,6 +15,10 @@ set max_layer M5
 # placement
 set place_density 0.62
 set place_setup_margin 0
+# Two single-load nets of 85 um from a BUFx2 routed to 297 ps of slew at SS
+# after their global-route estimate had met the slew margin. Repair buffers
+# every wire longer than this, in um.
+set max_wire_length 50
 
 # clock tree
 set clock_hold_margin 10
