@@ -104,6 +104,48 @@ address into slice 0, where a hold buffer at the slice's input takes
 clock tree stage read 330 ps of slew at such a pin, over the 250 ps limit, so
 the top's repair does not yet hold the slew at the slice pins.
 
+On the fifth slice build
+------------------------
+
+``make own-flat-estimate`` ran again on the top's clock-tree database of the
+run record "Top clock tree", section "Sparse rail vias and the first routed
+top" (flow of commit eed970a), with the fifth slice build's routed views and
+SPEF. The H-tree reaches the slice pins at 280.6 to 281.7 ps there, and the
+slice's slow view gives 228.0 ps inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - setup WNS
+     - -140.6 ps
+     - +18.0 ps
+     - 0
+   * - hold WNS
+     - -93.8 ps
+     - -130.5 ps (TNS -139,288 ps)
+     - 0
+   * - insertion delay, latest flop
+     - 787.0 ps (``u_reset_ctrl`` reset synchronizer)
+     - 589.4 ps
+     - 590 ps
+   * - skew over all flops, ``core_clk``
+     - 172.8 ps
+     - 144.2 ps
+     - 100 ps
+   * - skew, ``ring_clk``
+     - 217.1 ps
+     - 248.5 ps
+     - 100 ps
+
+The latest flop at SS is now a top register, not a slice flop; the slice
+tree of the fifth build ends at 304.7 ps (flow report on its extracted
+parasitics). These figures rest on the platform's clock-wire estimate for
+the H-tree and are estimates, not sign-off results.
+
 Open
 ----
 

@@ -199,3 +199,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 0
      - 6,054
      - 8abd127
+   * - `Top, sparse rail vias <top_clock.rst>`__ (fifth slice build's views)
+     - 5_2_route, first pass (175,530 violations), peak 37.7 GB
+     - -23.0 (3_place), -534.2 (5_1_grt)
+     - -24.6 (3_place)
+     - not read
+     - 959
+     - 175,530 (router, first pass)
+     - 16,283 (4_cts)
+     - eed970a
+   * - `Top, east column moved <top_clock.rst>`__ (scratch, two builds)
+     - 5_1_grt
+     - -341.4 and -363.2 (5_1_grt)
+     - not judged
+     - not read
+     - 1,000 and 977
+     - not run
+     - 16,233 (4_cts)
+     - eed970a with the spine widened

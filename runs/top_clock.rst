@@ -196,15 +196,101 @@ the top would need several times the machine's 47 GB at this rate. The
 spine's wiring (3.3 million um at global route, against 0.42 million in the
 slice) is the next suspect.
 
+Sparse rail vias and the first routed top
+-----------------------------------------
+
+The scratch trials pointed at fixed shapes: without the rail vias the first
+pass held about half the memory at 10%. Counting them explained why. The M1
+and M2 rails overlap along their whole length, and pdngen filled each overlap
+with V1 cuts at the minimum pitch: 2,001 arrays of 2,721 cuts over the spine
+and 316 of 8,556 across the bands, 8.1 million cuts in all. The power grid
+script now places the M1 to M2 vias at a 0.54 um cut pitch (544,000 cuts),
+and no cell is more than 0.27 um of M1 from a rail via.
+
+The top was then built again from floorplan on the fifth slice build's
+routed views (flow of commit eed970a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - other figures
+   * - placement
+     - -23.0 ps
+     - 94,147 cells, 15,358 um²
+   * - clock trees
+     - -85.0 ps (``scan_in[0]`` into a scan input, timed at 1 GHz in the
+       flow only)
+     - slice pins 280.6 to 281.7 ps (spread 1.1 ps), slice view latency 228.0 ps
+   * - global route
+     - -534.2 ps (estimate)
+     - overflow 959, of which M6 945
+
+Detailed routing at 12 threads now levels off instead of growing without
+bound:
+
+.. code-block:: text
+
+   Completing 10% with 121 violations.      elapsed time = 00:03:21, memory = 8726.25 (MB).
+   Completing 30% with 59764 violations.    elapsed time = 00:14:15, memory = 23172.81 (MB).
+   Completing 100% with 163683 violations.  elapsed time = 01:07:22, memory = 35106.82 (MB).
+   [INFO DRT-0199]   Number of violations = 175530.
+   [INFO DRT-0267] cpu time = 12:48:03, elapsed time = 01:07:30, memory = 35069.25 (MB), peak = 37738.78 (MB)
+
+A swap file of 64 GB was added to the machine before this run as a guard;
+the run never used it. The first pass left 175,530 violations, most of them
+on M2 and M3 in the spine (27,185 M3 shorts, 20,248 M3 end-of-line keep-outs,
+16,169 M3 spacing). The route stage is bounded to its first two passes for
+now (``-droute_end_iter 1`` runs passes 0 and 1), so that the top reaches
+GDS and a whole sign-off run this way, violations included.
+
+The global route's setup figure comes from nets that it sent far around:
+the worst path leaves relay 3-4 at y 224 um, climbs to y 325 um through
+three buffers and comes back down to the pin of ``u_slice_7`` at y 136 um,
+with 716 ps on one BUFx2.
+
+Global-route overflow along the east column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow sits in gcells at x 204 to 210 um, rows 2 and 3, with no
+horizontal capacity. The east pins' gcell (204.06 to 204.63 um) lies wholly
+inside the slice, while the west pins' gcell reaches 0.31 um into the spine,
+so the gcell phase looked like the cause. Two scratch builds moved the east
+column instead, keeping everything else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - east column at x
+     - overflow
+     - M6
+     - setup WNS at global route
+   * - 204.016 um (flow)
+     - 959
+     - 945
+     - -534.2 ps
+   * - 204.340 um
+     - 1,000
+     - 987
+     - -341.4 ps
+   * - 204.448 um
+     - 977
+     - 967
+     - -363.2 ps
+
+In the last build the overflowing gcells lie at x 204.06 to 205.20 um, in the
+spine itself, so the phase is not the cause, and the floorplan was left as
+it was. What takes the horizontal capacity of those gcells is still open.
+
 Open
 ----
 
-* Detailed routing of the top does not fit in the machine's 47 GB, at 6
-  threads or at 2. Neither the allocator nor the rail vias explain its
-  growth (section "Router memory trials").
-* Repair at global route stops on the remaining overflow (823, mostly M6), so
-  the -176.4 ps at global route has no repair before detailed routing.
-* The die's insertion delay (about 706 ps) against 590 ps: the slice's tree
-  is 112 ps over its 289 ps budget, and the H-tree pads its leaves by two
-  buffers to match the slice view's latency.
-* No GDS and no whole ``signoff run`` of the top.
+* The top's detailed route ends its second pass with the violations that
+  section "Sparse rail vias and the first routed top" gives; later passes
+  take about an hour each on the whole die.
+* Global-route overflow of about 960 along the east column's edge, cause
+  unknown; not the gcell phase.
+* Repair at global route stops on the remaining overflow, so the global
+  route's setup estimate has no repair before detailed routing.
+* The die's insertion delay against 590 ps (see the flat timing records).
