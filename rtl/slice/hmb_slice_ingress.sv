@@ -155,8 +155,15 @@ module hmb_slice_ingress
   assign enter_slot = slot_busy[0];
   assign enter = req_in_valid & ~take_bypass;
 
+  // The check waits for the first reset. In gate-level runs of the top this
+  // module is the slice's model, and its flops start at random values.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && req_in_valid) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && reset_n && req_in_valid) begin
       assert (!(&slot_busy));
     end
   end
