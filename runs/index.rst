@@ -217,3 +217,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 16,233 (4_cts)
      - eed970a with the spine widened
+   * - `Top GDS and first whole sign-off <top_signoff.rst>`__
+     - 5_2_route (two passes), GDS, signoff (fails)
+     - -652.6 (sign-off), -736.3 (flat)
+     - -109,704 (flat)
+     - -186.1 at FF (sign-off)
+     - 959
+     - 110,011 (router), 2,850 LVS shorts
+     - 16,004 (routed, own check)
+     - b776404

@@ -243,7 +243,24 @@ the run never used it. The first pass left 175,530 violations, most of them
 on M2 and M3 in the spine (27,185 M3 shorts, 20,248 M3 end-of-line keep-outs,
 16,169 M3 spacing). The route stage is bounded to its first two passes for
 now (``-droute_end_iter 1`` runs passes 0 and 1), so that the top reaches
-GDS and a whole sign-off run this way, violations included.
+GDS and a whole sign-off run this way, violations included. The second pass
+took 1 h 29 min and brought the count to 110,011 (peak 41.6 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 110011.
+   Short                0   5288   1013  17552    289   3783    177   3763     17    239     59    478
+   eolKeepOut           0   9990      0  15593      0   9753      0   5420      0    387      0    426
+   [INFO DRT-0267] cpu time = 16:18:31, elapsed time = 01:29:22, memory = 37171.50 (MB), peak = 41595.82 (MB)
+
+Of the 49,235 markers in the router's report, 46,000 lie in the spine at y
+100 to 300 um and 400 to 500 um, where the two relays sit with their 256-bit
+lanes; the slices' edges hold fewer than 300. The spine is too crowded for
+the router, not the slice pins. The finish stage and GDS then ran on this
+database (``runs/pictures/top_route.png``).
+
+.. image:: pictures/top_route.png
+   :width: 160
 
 The global route's setup figure comes from nets that it sent far around:
 the worst path leaves relay 3-4 at y 224 um, climbs to y 325 um through

@@ -19,13 +19,14 @@ for file in "${@:2}"; do
 done
 
 # Each netlist that is simulated is left in OUT_DIR, a database written out
-# as Verilog first.
+# as Verilog first. Filler and decap cells of a finished database have no
+# simulation model and no pins, so they are left out.
 netlist() {
   local input=$1 name=$2
   if [[ $input == *.odb ]]; then
     rm -f "$out/$name.v"
     echo "read_db $input
-write_verilog $out/$name.v" > "$out/$name.tcl"
+write_verilog -remove_cells {FILLER* DECAP*} $out/$name.v" > "$out/$name.tcl"
     openroad -no_init -exit -threads 2 "$out/$name.tcl" > "$out/$name.log" 2>&1
   elif [[ $(realpath "$input") != $(realpath -m "$out/$name.v") ]]; then
     cp "$input" "$out/$name.v"
