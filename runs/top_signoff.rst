@@ -56,6 +56,18 @@ dirty top at once, as intended.
      - fail, 6 of 7
      - 2,850 shorts, VDD to VSS among them, from the router's remaining
        violations
+   * - clocks
+     - fail, 14 of 16
+     - one clock pin at 93.7 ps at TT against 60 ps (``u_ring_stop``
+       acknowledge register, ``ring_clk``)
+   * - sdc, constrained
+     - pass
+     -
+   * - drc
+     - fail, 3 of 25
+     - on 391 of the 1,953 windows: 2,531 M4 horizontal spacing, 1,460 M4
+       vertical spacing and 1,444 M4 bend markers among 22 failing rules,
+       in the spine
 
 The worst setup path is the one that the global route already showed:
 ``u_relay_rows_3_4/lane_data_n[511]`` to ``u_slice_7/t2s_dat_data[255]``,
