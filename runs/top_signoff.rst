@@ -125,6 +125,12 @@ pins within 15.7 ps at SS and 15.1 ps at FF (limit 15 ps; 1.1 ps on
 placement parasitics), hold buffers take 1.02% of the top's cell area, no
 top cell is SLVT, and the channels between slice rows are 9.96 to 10.04 um.
 
+The four-state simulation of the routed netlists (``make own-xcheck``,
+Icarus) saw no unknown control output in 400 cycles after reset, and the
+die's scan shift simulation on the finished databases (``scan_shift.sh``
+with both ``6_final.odb``) brought every bit back through all eight chains
+of 10,227 to 10,236 flops.
+
 These are the first flat figures on extracted parasitics, from a top that
 still has 110,011 router violations, so they describe this database and not
 a clean route. The insertion delay is 160 ps lower than the estimate on
