@@ -15,3 +15,19 @@ hmb_slice,setup_slack_ns,0.004647
 hmb_slice,synth_cells,31570
 hmb_slice,timed_endpoints,32224
 hmb_slice,wire_length_um,348088
+hmb_top,bench_cycles,5688
+hmb_top,bench_read_bytes_per_cycle,64
+hmb_top,bench_write_bytes_per_cycle,63.78
+hmb_top,cell_area_um2,16004
+hmb_top,core_area_um2,192609
+hmb_top,die_area_um2,192818
+hmb_top,excepted_endpoints,235
+hmb_top,exceptions,13
+hmb_top,hold_slack_ns,-0.186059
+hmb_top,max_delays_ns,9
+hmb_top,period_ns,1
+hmb_top,power_mw,431.142
+hmb_top,setup_slack_ns,-0.853283
+hmb_top,synth_cells,48139
+hmb_top,timed_endpoints,98963
+hmb_top,wire_length_um,3.12187e+06

@@ -63,11 +63,26 @@ dirty top at once, as intended.
    * - sdc, constrained
      - pass
      -
+   * - routing
+     - fail, 3 of 39
+     - the router's remaining violations, cut shorts on V2 to V5 (1,012 on
+       V2) among them
+   * - levels
+     - fail
+     - the slice's report predates the ingress assertion change of commit
+       73c3453
    * - drc
      - fail, 3 of 25
      - on 391 of the 1,953 windows: 2,531 M4 horizontal spacing, 1,460 M4
        vertical spacing and 1,444 M4 bend markers among 22 failing rules,
        in the spine
+
+The verdict line of the run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings,
+   routing, ir, drc, lvs, slack, clocks, electrical, levels
 
 The worst setup path is the one that the global route already showed:
 ``u_relay_rows_3_4/lane_data_n[511]`` to ``u_slice_7/t2s_dat_data[255]``,
@@ -124,6 +139,9 @@ The other own checks on the routed top: the H-tree reaches the eight slice
 pins within 15.7 ps at SS and 15.1 ps at FF (limit 15 ps; 1.1 ps on
 placement parasitics), hold buffers take 1.02% of the top's cell area, no
 top cell is SLVT, and the channels between slice rows are 9.96 to 10.04 um.
+
+The IR sum of both levels (``make own-ir``) is 2.82% on VDD (top 2.09 plus
+slice 0.73) and 3.63% on VSS (2.96 plus 0.67), against 2.5% per rail.
 
 The four-state simulation of the routed netlists (``make own-xcheck``,
 Icarus) saw no unknown control output in 400 cycles after reset, and the
