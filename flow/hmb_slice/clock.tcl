@@ -41,6 +41,85 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load
+
+# Long leaves
+# The registers of one pending entry are spread over the slice, and the tree
+# builder gave some leaves of their gated clocks five flops up to 100 um
+# apart. One such leaf routed to 61.6 ps of slew at TT, over the 60 ps clock
+# limit. The sinks of every leaf that spans more than $leaf_span um are
+# halved across their longer side until each group spans less. The leaf's
+# buffer moves to the centre of the first group, and a copy of it, fed from
+# the same net, drives each other group from its centre, so every sink keeps
+# the same number of stages.
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {$width + $height}] [expr {$width >= $height ? 1 : 2}]]
+}
+
+proc split_sinks {sinks limit} {
+  lassign [sink_span $sinks] span axis
+  if {[llength $sinks] < 2 || $span <= $limit} {
+    return [list $sinks]
+  }
+  set order [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $order] / 2}]
+  return [concat [split_sinks [lrange $order 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $order $half end] $limit]]
+}
+
+set leaf_span 50
+set dbu [$block getDbUnitsPerMicron]
+set clone_count 0
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set masters [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}]
+  if {[llength $sinks] < 2 || [llength [lsearch -all -not -glob $masters *DF*]]} {
+    continue
+  }
+  set groups [split_sinks [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}] [expr {$leaf_span * $dbu}]]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  foreach group $groups {
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$group eq [lindex $groups 0]} {
+      $buffer setLocation $center_x $center_y
+      continue
+    }
+    set clone [odb::dbInst_create $block [$buffer getMaster] leaf_clone_$clone_count]
+    $clone setLocation $center_x $center_y
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input_net
+    set clone_net [odb::dbNet_create $block leaf_clone_net_$clone_count]
+    $clone_net setSigType CLOCK
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr clone_count
+  }
+  puts [format "clock: %s spans %.1f um, %d sinks in %d groups" [$net getName] \
+    [expr {[lindex [sink_span [lmap iterm $sinks {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]] 0] / double($dbu)}] \
+    [llength $sinks] [llength $groups]]
+  incr split_count
+}
+puts "clock: $split_count long leaves split, $clone_count buffers added"
+global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -77,7 +156,6 @@ proc macro_pin_arrivals {} {
 
 set macro_lead 50
 set macro_tap_reach 60
-set dbu [$block getDbUnitsPerMicron]
 set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_row_x0 [tcl::mathfunc::min {*}[lmap inst $macro_insts {[$inst getBBox] xMin}]]
 set macro_row_x1 [tcl::mathfunc::max {*}[lmap inst $macro_insts {[$inst getBBox] xMax}]]

@@ -18,7 +18,10 @@ add_pdn_ring -grid core -layers {M5 M4} -widths {0.12 0.12} -spacings {0.072} -c
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3 -extend_to_core_ring
-add_pdn_connect -grid core -layers {M1 M2}
+# One V1 cut every 0.54 um instead of a full array along each rail overlap,
+# which gave the detailed router 1.2 million cuts to load. No cell is more
+# than 0.27 um of M1 from its rail via.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
 
