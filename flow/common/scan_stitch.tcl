@@ -166,27 +166,28 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 # Chain ends
-# At the top the pins of chain k lead to the first slice, whose scan input
-# is found through the buffers on the pin's net. The top's own segment goes
-# in between. In a block the chain ends at its own pins, whose outputs were
+# At the top, chain k runs through the slices in the order of the RTL, and
+# the top's own segment goes between the last slice's scan output, found
+# through the buffers on the pin's net, and the scan_out pin. The slices'
+# scan inputs then keep their nets from the RTL, which equivalence checking
+# compares. In a block the chain ends at its own pins, whose outputs were
 # tied low until now.
 foreach k [dict keys $segments] {
   set join NULL
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[$k\]"] eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm "scan_in\[$k\]"]
-    if {[$iterm getNet] ne "NULL" && [lrange [scan_net_source [$iterm getNet]] 0 1] eq [list port "scan_in\[$k\]"]} {
-      set join $iterm
+  set out_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+  lassign [scan_net_source $out_net] kind source source_net
+  if {$kind eq "inst" && [[$source getMaster] isBlock]} {
+    set join [$source findITerm "scan_out\[$k\]"]
+    if {$join eq "NULL" || [$join getNet] ne $source_net} {
+      error "scan: scan_out\[$k\] is driven by [$source getName], not by its scan_out\[$k\]"
     }
   }
   if {$join ne "NULL"} {
-    set head_net [$join getNet]
+    set tail_net [$join getNet]
     $join disconnect
-    set tail_net [odb::dbNet_create $block scan_join_$k]
-    $join connect $tail_net
-    dict set ends $k [list $head_net $tail_net "[[$join getInst] getName]/scan_in\[$k\]"]
+    set head_net [odb::dbNet_create $block scan_join_$k]
+    $join connect $head_net
+    dict set ends $k [list $head_net $tail_net "scan_out\[$k\] after [[$join getInst] getName]"]
   } else {
     set head_net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set tail_net [[$block findBTerm "scan_out\[$k\]"] getNet]

@@ -34,11 +34,13 @@ foreach inst $macro_insts {
 }
 
 # core_clk and ring_clk trees
-# The tree uses LVT buffers. With RVT ones the routed tree reached 401 ps,
-# over the slice's share of the insertion delay limit.
+# The tree uses SLVT buffers. With RVT ones the routed tree reached 401 ps,
+# and with LVT ones the die's insertion delay was 626.8 ps at SS on the first
+# routed top, against 590 ps. SLVT took the flops from 256 to 305 ps down to
+# 224 to 264 ps on the same placement.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -dont_use_dummy_load
 
@@ -156,7 +158,7 @@ proc macro_pin_arrivals {} {
 
 set macro_lead 50
 set macro_tap_reach 60
-set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set macro_row_x0 [tcl::mathfunc::min {*}[lmap inst $macro_insts {[$inst getBBox] xMin}]]
 set macro_row_x1 [tcl::mathfunc::max {*}[lmap inst $macro_insts {[$inst getBBox] xMax}]]
 set macro_row_y0 [tcl::mathfunc::min {*}[lmap inst $macro_insts {[$inst getBBox] yMin}]]
