@@ -427,8 +427,8 @@ Scan
 ----
 
 With ``scan_en`` high, the eight chains shift from ``scan_in[k]`` to
-``scan_out[k]``, each through the top's own flops and then those of slices 0
-to 7, with a lockup latch where a chain crosses from one clock tree to another.
+``scan_out[k]``, each through the flops of slices 0 to 7 and then the top's
+own flops, with a lockup latch where a chain crosses from one clock tree to another.
 The ring flops of each level form a segment of their own at the end of that
 level's chain 7 and shift on ``ring_clk``, the rest on ``core_clk``. Chain
 lengths are given in the plan. In functional mode ``scan_en`` is

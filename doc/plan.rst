@@ -1411,6 +1411,17 @@ branches by about 90 ps to match them. In the first global route of the top the
 trunk went on M6 and the branches and row branches on M7, but the leaves went
 to M2 and M4.
 
+Inside the slice the tree builder works from the clock pin with SLVT buffers
+(BUFx4, BUFx8 and BUFx12). With LVT buffers the fifth slice build's flops sat
+at 256 to 305 ps, and the die's insertion delay on the first routed top was
+626.8 ps at SS. SLVT brought the same placement to 224 to 264 ps. The flops of
+one pending entry sit wherever their compare logic is, so a leaf of an entry's
+gated clock can hold five flops 100 um apart, and one such leaf routed to
+61.6 ps of clock slew at TT. After the tree is built, the sinks of any leaf
+that spans more than 50 um are halved across the longer side until each group
+spans less, and each group gets its own copy of the leaf buffer at its centre,
+fed from the same net, so that every flop keeps its number of stages.
+
 The macro has only a typical Liberty view. It gets the 10% derate for such
 views and asks for 50 ps of hold on each input. We take the five register
 files' clock pins off ``core_clk`` before the slice's tree is built, because
@@ -1470,7 +1481,10 @@ the 40 macros of the die. The power of the logic comes from the activity of the
 workload run.
 
 In the slice, rails run on M1 and M2, and straps run vertically on M5 at a
-5.4 um pitch. The M5 straps are also the supply pins of the slice. M4 and M5
+5.4 um pitch. At both levels the M1 and M2 rails are joined by one V1 cut every
+0.54 um. A full via array along every rail overlap came to 1.2 million cuts in
+the slice and 8.1 million in the top, which the detailed router holds in
+memory, and no cell is more than 0.27 um of M1 from a cut. The M5 straps are also the supply pins of the slice. M4 and M5
 form the core ring, and M4 also carries the supply bars of the macros. We run
 no M4 straps over the rows, because they would block the via stacks from M2 to
 M5, and the spine-facing edge then stays free for pins. The top has a separate mesh on M8 and M9 over the
@@ -1517,9 +1531,12 @@ west to east and east to west, and cut into chains of equal length. The strip
 height follows the mean spacing of the flops, which gave eight rows in the
 slice and nine in the top. A lockup latch (DLLx1), clocked like the last flop
 of its segment, ends every segment. The ring flops of each level form their own
-segment at the end of chain 7 of that level. The die joins chain k of the top
-and of each slice in series, in the order top, slice 0 and on to slice 7, which
-gives the die eight chains as well.
+segment at the end of chain 7 of that level. The die joins chain k of each slice
+and of the top in series, in the order slice 0 to slice 7 and then the top,
+which gives the die eight chains as well. The slices' scan pins are chained in
+the RTL, and stitching only puts the top's own segment between slice 7 and
+``scan_out[k]``, so the slices' inputs keep the nets that equivalence checking
+compares.
 
 .. list-table:: Scan chain lengths
    :header-rows: 1

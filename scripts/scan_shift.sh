@@ -35,8 +35,8 @@ write_verilog -remove_cells {FILLER* DECAP*} $out/$name.v" > "$out/$name.tcl"
   echo "$out/$name.v"
 }
 
-# chain lengths: chain k of the die is the top's chain k and then chain k
-# of each slice
+# chain lengths: chain k of the die is chain k of each slice and then the
+# top's chain k
 lengths() {
   local chains=$1
   local found
