@@ -23,8 +23,10 @@ report_stage 5_1_route_estimate
 # out of its 28 um, further than the placer's default of 27 um.
 # Slew is repaired to 20% below the limit, because the routed wires came out
 # up to 14% slower than their global-route estimate (286 ps against 250 ps
-# at sign-off, on the output registers' data pins).
-repair_design -slew_margin 20 -max_wire_length $max_wire_length
+# at sign-off, on the output registers' data pins). Long wires were buffered
+# at placement. With the wire-length limit here as well, the router stopped
+# with a heap underflow (GRT-0183) on a net of the write-merge buffer.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {40 40}
 global_route -end_incremental

@@ -296,7 +296,8 @@ set unstitched {}
 foreach inst [concat {*}[dict values $flops]] {
   lassign [scan_net_source [[$inst findITerm SI] getNet]] kind source
   if {!($kind eq "port" && [string match scan_in* $source]) &&
-      !($kind eq "inst" && [regexp {^(SDF|DLL)} [[$source getMaster] getName]])} {
+      !($kind eq "inst" && [regexp {^(SDF|DLL)} [[$source getMaster] getName]]) &&
+      !($kind eq "inst" && [[$source getMaster] isBlock])} {
     lappend unstitched [$inst getName]
   }
 }
