@@ -494,18 +494,20 @@ in cycle 8, at the limit.
 Neither path has a spare cycle left for the farthest slices. The second relay
 stage took the cycle that was held in reserve, and any further stage on these
 paths would break a bound. Each hop must therefore close in one cycle of wire.
-On the floorplan the relay regions are centred on their channels at y = 457 and
+On the floorplan the relays are centred on their channels at y = 457 and
 y = 169, and the bands on y = 611 and y = 15. A band is then 154 um from the
 nearer relay, the relays are 288 um apart, and a relay's output registers are
 442 um from the far band, with the band's ready coming back over the same
 distance.
 
-Placement moves the registers away from these centres. A relay's registers
-spread over its whole region, which is 169 um tall and spans the spine, and the
-band units have no region, so their port registers are drawn into the spine
-toward the relays. The table gives the longest run of each hop in the sixth
-placement of the run record "Top placement", as the Manhattan distance from
-the output pin of the launching register to the data pin of the capturing one.
+Placement moves the registers away from these centres. In the sixth
+placement of the run record "Top placement" each relay was still spread over a
+region 169 um tall that spanned the spine, and the band units' port registers
+were drawn into the spine toward the relays. The table gives the longest run
+of each hop in that placement, as the Manhattan distance from the output pin
+of the launching register to the data pin of the capturing one. The relays
+have since lost their regions (see "Floorplan" below), and the hops have not
+been measured again.
 
 .. list-table:: Spine hops
    :header-rows: 1
@@ -713,10 +715,14 @@ One set of budgets holds in all eight positions. It is derived from the relay
 registers at the far end of the longest run, from a slice's ``t2s_`` or
 ``s2t_`` pins to the registers of its relay. The farthest of these pins lie
 114.5 um along the edge from the middle of the relay's channel, because the
-scan and ring pins take the far end of the edge. The relay region reaches
-84.3 um past the middle of the channel and spans the spine, up to 99 um across
-from the slice edge, so on the floorplan no run exceeds 114.5 + 84.3 + 99 =
-298 um. In the sixth placement of the top the longest run is 278 um, from the
+scan and ring pins take the far end of the edge. The relay regions of the
+earlier builds reached 84.3 um past the middle of the channel and spanned the
+spine, up to 99 um across from the slice edge, so on that floorplan no run
+exceeded 114.5 + 84.3 + 99 =
+298 um. Global placement without the regions put the relays closer to their
+slices, and the longest run from a slice pin straight to a relay register fell
+from 206 to 103 um (run record "Spine congestion"). In the sixth placement of
+the top the longest run is 278 um, from the
 ``t2s_snp_addr`` pins of slice 4 to the second snoop register at the south end
 of relay 3-4. We take 280 um, which at the 0.172 fF/um of M5 is 48 fF (M3 has
 0.154 fF/um). Budgets count from the mean clock arrival at the registers of the
@@ -923,15 +929,18 @@ slice height away from their relay.
 The floorplan script moves each slice by less than a track pitch, so that its
 pins fall on the top's tracks.
 
-Each relay is placed in an exclusive region. In width it spans the spine, less
-a 1 um halo on each side. In height it covers the middle 80% of the y range of
-the slice pins that the relay drives or reads, which are mostly the data buses
-on either side of its channel, so relay 1-2 is centred on the channel at y =
-457 and relay 3-4 on the one at y = 169. A region grows about its middle if it
-cannot hold the relay's cells at 60% density. In the top placement run the
-regions were 159 um tall, from y = 353.4 to 512.7 and from y = 81.4 to 240.6
-on the 594 um die, and after placement they held 13,809 of 13,938 and 14,535
-of 14,558 of the relays' cells.
+The relays have no region of their own, and global placement puts them by
+their connections, which brings each one near the channel between its two
+rows. Earlier builds gave each relay an exclusive region that spanned the spine
+and covered the middle 80% of its slices' pins, 169 um tall, and spread the
+relay's cells evenly over it after global placement. That stretched every wire
+inside the relay. At the widest cut of the spine 6,022 nets crossed, the
+detailed router ended its second pass with 110,011 violations, and repair left
+94,147 cells after placement. Placed without the regions, the same netlist has
+3,524 nets across the widest cut and 77,162 cells after placement, global
+routing leaves 615 units of overflow with a quarter of every layer held back,
+and the worst functional setup path after the clock tree improves from -36.5
+to -14.6 ps (run record "Spine congestion").
 
 The channels are 10 um high, within the specification's limit of 12 um. The
 middle channel at y = 313 carries the clock trunk and the wires from the west

@@ -1,4 +1,4 @@
-# hmb_top floorplan: die, slices, rows, taps and relay regions
+# hmb_top floorplan: die, slices, rows and taps
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
 
@@ -78,88 +78,5 @@ tapcell -distance $tap_distance -halo_width_x $halo_x -halo_width_y $halo_y \
 
 # scan flops
 source flow/scan_swap.tcl
-
-# Relay regions. The relays are the instances of hmb_spine_relay in the
-# synthesized netlist, and their cells keep the instance name as a prefix.
-# Each relay is tied to the slices that it serves, counted over the nets
-# between them (clock, reset and scan enable left out). Its region spans the
-# spine and, in height, the middle 80% of those slices' pins that it
-# drives or reads, which are mostly the data buses on either side of its
-# channel. It grows about its middle if it cannot hold the relay's cells
-# at relay_density.
-set netlist [open $build/1_synth.v]
-set relays [lmap {line module instance} [regexp -all -inline -line {^\s*\\?(hmb_spine_relay\S*)\s+(\S+)\s*\($} [read $netlist]] {
-  set instance
-}]
-close $netlist
-if {[llength $relays] == 0} {
-  error "no instance of hmb_spine_relay in $build/1_synth.v"
-}
-set relay_cells {}
-foreach inst [$block getInsts] {
-  set prefix [lindex [split [$inst getName] /] 0]
-  if {$prefix in $relays} {
-    dict lappend relay_cells $prefix $inst
-  }
-}
-set slice_net_fanout 64
-set links {}
-set pin_heights {}
-foreach name $slices {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $slice_net_fanout} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    foreach relay [lsort -unique [lmap other [$net getITerms] {lindex [split [[$other getInst] getName] /] 0}]] {
-      if {$relay in $relays} {
-        dict incr links [list $relay $name]
-        dict lappend pin_heights [list $relay $name] $pin_y
-      }
-    }
-  }
-}
-foreach relay $relays {
-  set counts [dict filter $links script {key count} {expr {[lindex $key 0] eq $relay}}]
-  if {[dict size $counts] == 0} {
-    error "relay $relay is connected to no slice"
-  }
-  set most [tcl::mathfunc::max {*}[dict values $counts]]
-  set served {}
-  set heights {}
-  dict for {key count} $counts {
-    if {$count * 4 > $most} {
-      lappend served [lindex $key 1]
-      lappend heights {*}[dict get $pin_heights $key]
-    }
-  }
-  set heights [lsort -integer $heights]
-  set count [llength $heights]
-  set bottom [ord::dbu_to_microns [lindex $heights [expr {$count / 10}]]]
-  set top [ord::dbu_to_microns [lindex $heights [expr {$count - 1 - $count / 10}]]]
-  set cells [dict get $relay_cells $relay]
-  set area 0
-  foreach inst $cells {
-    set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
-  }
-  set needed [expr {$area / $relay_density / ($spine_width - 2 * $halo_x)}]
-  if {$top - $bottom < $needed} {
-    set middle [expr {($top + $bottom) / 2.0}]
-    set bottom [expr {$middle - $needed / 2.0}]
-    set top [expr {$middle + $needed / 2.0}]
-  }
-  set region [odb::dbRegion_create $block $relay]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region \
-    [ord::microns_to_dbu [expr {$spine_left + $halo_x}]] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu [expr {$spine_right - $halo_x}]] [ord::microns_to_dbu $top]
-  foreach inst $cells {
-    $region addInst $inst
-  }
-  puts [format "relay %s: %d cells, %.0f um2, slices %s, region %.2f to %.2f" \
-    $relay [llength $cells] $area $served $bottom $top]
-}
 
 write_db $build/2_1_floorplan.odb

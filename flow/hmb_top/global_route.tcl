@@ -33,6 +33,7 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M6-M7
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 write_db $build/5_1_grt.odb

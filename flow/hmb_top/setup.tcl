@@ -41,11 +41,13 @@ if {![regexp {MACRO hmb_slice\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $
 }
 close $lef_file
 
-# The spine is as wide as its vertical wires need. The worst horizontal cut
-# of the placed top, at the north face of relay 3-4, crosses about 6,300
-# nets. At 70% use, M3, M5 and M7 in the spine (64 tracks per um) and M7
-# over the slices (3,250 tracks) carry 0.7 x (64.2 W + 3,250), which needs
-# W of 90 um or more.
+# The spine is as wide as its vertical wires need. At 70% use, M3, M5 and
+# M7 in the spine (64 tracks per um) and M7 over the slices (3,250 tracks)
+# carry 0.7 x (64.2 W + 3,250) nets across a horizontal cut. The worst cut
+# crossed about 6,300 nets while the relays were spread over fixed regions,
+# which needs W of 90 um or more, and 3,524 once global placement placed
+# them, which needs 28 um. The width stays at 100 um until a routed top
+# gives its own figure.
 set spine_width 100
 set band_height 30
 set channel_height 10
@@ -77,9 +79,12 @@ set strap89_pitch [expr {$row_pitch / round($row_pitch / 8.0)}]
 
 # placement
 set place_density 0.55
-set relay_density 0.6
 set min_route_layer M2
 set max_route_layer M7
+# A quarter of every layer's tracks is kept back in global routing, as in
+# the platform's own setting. With the full capacity the spine's M3 looked
+# half used, and the detailed router left 110,011 violations there.
+set route_adjustment 0.25
 
 # The H-tree balances the spine taps to the slices' own insertion delay.
 # A view written after the slice's clock tree folds that delay into every

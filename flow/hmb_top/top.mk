@@ -60,7 +60,7 @@ $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): $(SLICE)/stamps/views.$(SLICE_VIEWS_KEY)
 	  OUTPUT=$(TOP)/1_synth.v RTL_FILES="$(TOP_RTL)" yosys -q -l $(TOP)/logs/1_synth.log -c flow/hmb_top/synth.tcl
 	touch $@
 
-# floorplan with scan swap and relay regions, then pins, then power grid
+# floorplan with scan swap, then pins, then power grid
 $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): $(TOP)/stamps/synth.$(TOP_SYNTH_KEY) $(SLICE)/stamps/final_views.$(SLICE_FINAL_VIEWS_KEY)
 	rm -f $(TOP)/stamps/floorplan.*
 	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
