@@ -506,8 +506,11 @@ region 169 um tall that spanned the spine, and the band units' port registers
 were drawn into the spine toward the relays. The table gives the longest run
 of each hop in that placement, as the Manhattan distance from the output pin
 of the launching register to the data pin of the capturing one. The relays
-have since lost their regions (see "Floorplan" below), and the hops have not
-been measured again.
+have since lost their regions (see "Floorplan" below). On a scratch placement
+without them the longest runs were 254 um from the north band to relay 1-2,
+336 um between the relays, 391 um from relay 1-2 to the link egress and
+174 um for a band's ready back to the far relay (run record "Spine
+congestion").
 
 .. list-table:: Spine hops
    :header-rows: 1
@@ -718,12 +721,11 @@ registers at the far end of the longest run, from a slice's ``t2s_`` or
 scan and ring pins take the far end of the edge. The relay regions of the
 earlier builds reached 84.3 um past the middle of the channel and spanned the
 spine, up to 99 um across from the slice edge, so on that floorplan no run
-exceeded 114.5 + 84.3 + 99 =
-298 um. Global placement without the regions put the relays closer to their
-slices, and the longest run from a slice pin straight to a relay register fell
-from 206 to 103 um (run record "Spine congestion"). In the sixth placement of
-the top the longest run is 278 um, from the
-``t2s_snp_addr`` pins of slice 4 to the second snoop register at the south end
+exceeded 114.5 + 84.3 + 99 = 298 um. Global placement without the regions put
+the relays closer to their slices, and the longest run from a slice pin
+straight to a relay register fell from 206 to 103 um (run record "Spine
+congestion"). In the sixth placement of the top the longest run is 278 um,
+from the ``t2s_snp_addr`` pins of slice 4 to the second snoop register at the south end
 of relay 3-4. We take 280 um, which at the 0.172 fF/um of M5 is 48 fF (M3 has
 0.154 fF/um). Budgets count from the mean clock arrival at the registers of the
 slice, as the sign-off check does. The figures are OpenSTA delays at SS with

@@ -226,3 +226,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 110,011 (router), 2,850 LVS shorts
      - 16,004 (routed, own check)
      - b776404
+   * - `Top, relay regions, global route with a quarter held back <top_congestion.rst>`__ (scratch)
+     - 5_1_grt (stopped in its rip-up rounds after 90 min)
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not run
+     - 16,004 (4_cts)
+     - b776404 with the adjustment
+   * - `Top, relays by global placement <top_congestion.rst>`__ (scratch)
+     - 5_1_grt
+     - -14.6 to a D pin (4_cts), -187.5 with scan hops (5_1_grt)
+     - -489.4 (5_1_grt)
+     - not read
+     - 615
+     - not run
+     - 14,153 (4_cts)
+     - 1c7cdb8 on the fifth slice's views

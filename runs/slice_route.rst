@@ -251,6 +251,71 @@ tiles, 2 h 41 min of routing by its own count, with other runs sharing the
 machine. The ECO, the GDS, the routed views and the whole sign-off of this
 build had not run when this record was written.
 
+Sixth build: SLVT tree, split leaves, sparse rail vias
+------------------------------------------------------
+
+The sixth build (flow of commit 3e64eb4, 10 threads) carries four changes
+over the fifth. The tree uses SLVT buffers, because the die's insertion delay
+on the first routed top was 626.8 ps against 590 ps. After the tree is built,
+every leaf whose flops span more than 50 um is split into groups, each with a
+copy of the leaf buffer at its centre (33 leaves, 58 buffers); in the fifth
+build one leaf of a pending entry's gated clock held five flops 53 um apart
+and routed to 61.6 ps of clock slew at TT. The M1 and M2 rails are joined by
+one V1 cut every 0.54 um, which takes the grid from 1,198,036 cuts to 80,245.
+Placement repair buffers wires over 50 um. At global route the same limit
+stopped the router with a heap underflow (GRT-0183) on a net of the
+write-merge buffer in a scratch copy, so it applies at placement only.
+
+A scratch tree on the fifth build's placement compared the choices before the
+build:
+
+.. code-block:: text
+
+   tree                          flops (ps)        spread   widest leaf   hold buffers
+   LVT (fifth build)             257.4 to 305.2    47.9     109.2 um      2.12%
+   LVT, leaves split             256.1 to 305.2    49.2      59.8 um      2.14%
+   SLVT, leaves split            223.9 to 263.7    39.8      59.8 um      1.75%
+
+The widest leaf is the half perimeter of the box around the leaf buffer and its
+flops, before legalization. In the routed sixth build it is 52.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth build
+     - sixth build
+   * - flops after the tree
+     - 257.4 to 305.2 ps
+     - 231.4 to 278.4 ps
+   * - flops at global route (estimate)
+     - 268.8 to 332.0 ps
+     - 242.0 to 299.2 ps
+   * - flops routed, after the ECO
+     - 256.1 to 304.7 ps
+     - 224.0 to 278.5 ps
+   * - hold buffers
+     - 2.84%
+     - 2.49%
+   * - SLVT cells after the ECO
+     - 15.1%
+     - 17.8%
+   * - setup before the ECO, after
+     - -25.8 ps, +17.3 ps
+     - -31.9 ps, +20.0 ps
+   * - detailed route, first pass
+     - 18,281 violations, 36 min, 14.1 GB
+     - 17,016 violations, 20 min, 11.0 GB
+   * - detailed route, to zero
+     - 2 h 41 min at 8 threads
+     - 1 h 44 min at 10 threads, peak 13.4 GB
+   * - utilization routed
+     - 53.2%
+     - 52.2%
+
+The ECO swapped 476 cells to a faster flavour for setup and found no driver
+for its slew and clock-slew steps.
+
 Open
 ----
 
