@@ -244,3 +244,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 14,153 (4_cts)
      - 1c7cdb8 on the fifth slice's views
+   * - `Slice, sixth build and whole sign-off <slice_signoff.rst>`__
+     - 6_final, GDS, signoff (SIGNOFF PASS)
+     - +20.0 (sign-off)
+     - 0
+     - +1.3 at FF (sign-off)
+     - 0
+     - 0
+     - 5,917 (routed)
+     - 3e64eb4
+   * - `Top, relays by global placement, detailed route <top_congestion.rst>`__ (scratch)
+     - 5_2_route, first pass (stopped in the second)
+     - not read
+     - not read
+     - not read
+     - 615
+     - 31,383 (router)
+     - 14,153 (4_cts)
+     - 1c7cdb8 on the fifth slice's views

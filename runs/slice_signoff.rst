@@ -177,14 +177,79 @@ The two clock pins over 60 ps at TT are flops on one leaf net below the
 clock gate of pending entry 1, driven by an LVT BUFx12 with five sinks. A faster flavour for the leaf buffer keeps the layout, so the
 ECO can apply it to clock nets as it does to data nets. Neither fix has run.
 
+Sixth whole run
+---------------
+
+The sixth build of the slice (flow of commit 3e64eb4, record "Slice clock
+tree and routing", section "Sixth build") went through its ECO, GDS and
+routed views and then ``signoff run --record`` whole at ``-j 10``. The first
+run failed only on the pending rows of the fifth run's slew misses, which no
+longer failed:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 319 s
+           fail pending/slew/*: nothing fails under the pending row hmb_slice:electrical:slew/*: remove the row
+   FAIL  clocks       16 of 17 items passed, 1013 s
+           fail pending/slew/*: nothing fails under the pending row hmb_slice:clocks:slew/*: remove the row
+
+With both rows removed the second whole run (18 min) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS hmb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth run
+     - sixth run
+   * - setup WNS at SS
+     - +20.0 ps
+     - +20.0 ps
+   * - hold WNS at FF
+     - +0.8 ps
+     - +1.3 ps
+   * - data pins over the slew limit at SS
+     - 5 (worst 297 ps)
+     - 0
+   * - clock pins over the slew limit at TT
+     - 2 (worst 61.6 ps)
+     - 0
+   * - IR drop VDD
+     - 0.73%
+     - 0.73%
+   * - cell area, placed cells
+     - 6,054.4 um²
+     - 5,916.9 um², 38,231
+   * - wire length
+     - 348,088 um
+     - 310,132 um
+   * - power (workload)
+     - 44.8 mW
+     - 45.5 mW
+   * - mutants caught, all / control
+     - 29/30, 18/20
+     - 29/30, 18/20
+   * - lines, branches covered
+     - 99.2%, 99.0%
+     - 99.2%, 99.0%
+
+The project's own checks on the sixth build: hold buffers 2.51% of cell area
+and SLVT 18.7% of cells pass, and the scan shift simulation of the finished
+database passes (8 chains of 932 and 933 flops). Utilization is 52.2%
+against the 54% that the outline is to be sized for, so the check fails; the
+outline is resized at RTL freeze.
+
+Hold at FF passes by 1.3 ps only. Flat timing has shown hold inside a block
+4 to 6 ps worse than the block alone, so flat timing on the next routed top
+decides whether the slice needs more hold margin.
+
 Open
 ----
 
-* 5 pins over the slew limit at SS in the fifth run (21 in the fourth), on
-  nets whose drivers are already SLVT. They need a larger driver or a buffer,
-  so a limit on driven wire length before routing, or an ECO that the router
-  can finish with a few rerouted nets.
-* 2 clock pins at 61.6 ps against 60 ps at TT in the fifth run.
+* Utilization 52.2% against 54%, for the outline at RTL freeze.
 * The supply ring's stacks on the pin edge are removed after routing. The
   power grid script should keep the ring off that edge in the first place,
   which changes the floorplan stage and so needs the slice routed again.

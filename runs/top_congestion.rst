@@ -103,6 +103,20 @@ tree, as Manhattan distance between the two registers:
    relay to the far band's unit     332 um           390.7 um (relay 1-2 to link egress)
    band ready back to a relay       246 um           174.0 um
 
+Detailed routing of that scratch top at 4 threads, beside the slice's own
+build, ended its first pass with 31,383 violations in 1 h 35 min (peak
+28.2 GB), against 175,530 for the first routed top:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31383.
+   Short                0   2323    136   1411     41    651     26    571      3    110      9    117
+   eolKeepOut           0   8169      0   1426      0   1055      0    223      0     39      0      9
+   [INFO DRT-0267] cpu time = 06:12:38, elapsed time = 01:35:08, memory = 27599.18 (MB), peak = 28190.37 (MB)
+
+Its second pass stood at 23,753 violations at 30% when it was stopped, to
+free the machine for the top's build on the sixth slice.
+
 The flow now leaves the relays to global placement and holds back a quarter
 of every layer in global routing, and the placement stage's congestion
 estimate uses the same capacity (commit 1c7cdb8). The remaining overflow lies
