@@ -262,3 +262,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 31,383 (router)
      - 14,153 (4_cts)
      - 1c7cdb8 on the fifth slice's views
+   * - `Top on the sixth slice <top_congestion.rst>`__
+     - 5_1_grt (detailed route running)
+     - -135.0 (5_1_grt, scan hop)
+     - -334.1
+     - not read
+     - 692
+     - not run
+     - 14,215 (4_cts)
+     - c515c84

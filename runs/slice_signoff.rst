@@ -193,6 +193,9 @@ longer failed:
    FAIL  clocks       16 of 17 items passed, 1013 s
            fail pending/slew/*: nothing fails under the pending row hmb_slice:clocks:slew/*: remove the row
 
+.. image:: pictures/slice_final_6.png
+   :width: 104
+
 With both rows removed the second whole run (18 min) passed:
 
 .. code-block:: text

@@ -123,10 +123,42 @@ estimate uses the same capacity (commit 1c7cdb8). The remaining overflow lies
 at the west pins of the ring group, whose M6 pins reach over slice row 2,
 where the M8 straps' via stacks to the slice's supply ring block M6.
 
+Top on the sixth slice
+----------------------
+
+The top was then built from synthesis on the sixth slice build's views with
+the changed flow (commit 1c7cdb8, 5 threads), up to global routing:
+
+.. image:: pictures/top_cts_7.png
+   :width: 120
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - other figures
+   * - placement
+     - -46.5 ps, TNS -105.0 ps
+     - 77,496 cells, 13,332.9 um²; congestion estimate overflow 62
+   * - clock trees
+     - -164.1 ps (scan hop, ``u_slice_7/scan_out[6]`` to relay 1-2)
+     - slice pins 279.5 to 280.6 ps (spread 1.2 ps), slice view latency
+       201.1 ps, mean arrival at the slices' registers 481.1 ps
+   * - global route
+     - -135.0 ps, TNS -334.1 ps (estimate)
+     - overflow 692 (M6 672, M7 13, M5 5, M3 2), 5 min
+
+The slice view's latency fell from 228.0 to 201.1 ps with the SLVT tree, and
+the mean arrival at the slices' registers from 509.1 to 481.1 ps. Detailed
+routing of this build at 12 threads was started after global routing and had
+not ended when this record was written.
+
 Not run yet
 -----------
 
 * The spine stays 100 um wide. At 3,524 nets across the widest cut, the
   plan's track count would carry them from 28 um.
-* The scratch tops used the fifth slice build's views; the top is built again
-  on the next slice build.
+* The top on the sixth slice is not routed, repaired or signed off yet, and
+  flat timing has not run on it.
+* The overflow at the west ring pins (M6) is not treated.
