@@ -270,4 +270,4 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 692
      - not run
      - 14,215 (4_cts)
-     - c515c84
+     - 1c7cdb8 on the sixth slice's views
