@@ -263,11 +263,11 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 14,153 (4_cts)
      - 1c7cdb8 on the fifth slice's views
    * - `Top on the sixth slice <top_congestion.rst>`__
-     - 5_1_grt (detailed route running)
+     - 5_2_route, first pass (second running)
      - -135.0 (5_1_grt, scan hop)
      - -334.1
      - not read
      - 692
-     - not run
+     - 31,199 (router, first pass)
      - 14,215 (4_cts)
      - 1c7cdb8 on the sixth slice's views

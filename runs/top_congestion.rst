@@ -151,8 +151,16 @@ the changed flow (commit 1c7cdb8, 5 threads), up to global routing:
 
 The slice view's latency fell from 228.0 to 201.1 ps with the SLVT tree, and
 the mean arrival at the slices' registers from 509.1 to 481.1 ps. Detailed
-routing of this build at 12 threads was started after global routing and had
-not ended when this record was written.
+routing of this build at 12 threads ended its first pass with 31,199
+violations in 31 min 34 s (peak 30.1 GB), against 175,530 in 1 h 07 min for
+the first routed top:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31199.
+   [INFO DRT-0267] cpu time = 05:56:31, elapsed time = 00:31:34, memory = 27821.14 (MB), peak = 30061.80 (MB)
+
+Its second pass had not ended when this record was written.
 
 Not run yet
 -----------
