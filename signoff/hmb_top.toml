@@ -110,8 +110,8 @@ reason = "the ring reset pin, through hmb_reset_sync in ring_clk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_ctrl.core_was_running", "u_reset_ctrl.u_ring_reset_sync.rst_n"]
-reason = "the synchronized core reset, seen by the ring stop through hmb_sync so that a ring access during a core reset is answered at once (synthesis shares its flop with core_was_running), and the synchronized ring reset, seen in core_clk through hmb_sync for the generation count"
+from = ["u_reset_ctrl.core_reset_n", "u_reset_ctrl.u_ring_reset_sync.rst_n"]
+reason = "the synchronized core reset, seen by the ring stop through hmb_sync so that a ring access during a core reset is answered at once, and the synchronized ring reset, seen in core_clk through hmb_sync for the generation count"
 
 [[crossing]]
 scheme = "other"

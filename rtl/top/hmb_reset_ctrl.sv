@@ -24,7 +24,6 @@ module hmb_reset_ctrl
 
   logic ring_synced_n;
   logic ring_running;
-  logic core_was_running;
 
   hmb_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -58,10 +57,9 @@ module hmb_reset_ctrl
 
   // generation
   always_ff @(posedge core_clk) begin
-    core_was_running <= core_synced_n;
     if (!core_synced_n && !ring_running) begin
       generation <= '0;
-    end else if (core_synced_n && !core_was_running && ring_running) begin
+    end else if (core_synced_n && !core_reset_n && ring_running) begin
       generation <= generation + 1'b1;
     end
   end

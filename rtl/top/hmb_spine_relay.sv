@@ -191,15 +191,17 @@ module hmb_spine_relay
     return found;
   endfunction
 
-  function automatic logic [SLICE_BITS-1:0] slice_of_grant(input logic [LOCAL-1:0] grant);
-    logic [SLICE_BITS-1:0] slice;
-    slice = '0;
+  localparam int INDEX_BITS = $clog2(LOCAL);
+
+  function automatic logic [INDEX_BITS-1:0] index_of_grant(input logic [LOCAL-1:0] grant);
+    logic [INDEX_BITS-1:0] found;
+    found = '0;
     for (int index = 0; index < LOCAL; index++) begin
       if (grant[index]) begin
-        slice = slice | SLICE_BITS'(FIRST_SLICE + index);
+        found = found | INDEX_BITS'(index);
       end
     end
-    return slice;
+    return found;
   endfunction
 
   // Bus class. Only the holder of the beat token sends lines with data, and
@@ -447,19 +449,23 @@ module hmb_spine_relay
     assign in_line = line_hit[lane] | line_hit[lane + 2];
     assign in_late = late_hit[lane] | late_hit[lane + 2];
 
-    // selects of the lane's next beat, decoded a cycle early, in copies
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      if (!reset_n) begin
-        take_high <= '0;
-        take_low <= '0;
-        take_late <= '0;
-        take_new <= '1;
-      end else begin
-        take_high <= {(BEAT_GROUPS + 1){arriving_lane & ~arriving_delay}};
-        take_low <= {(BEAT_GROUPS + 1){arriving_lane & arriving_delay}};
-        take_late <= take_low;
-        take_new <= {(BEAT_GROUPS + 1){~arriving_lane}} & ~take_low;
+    // Selects of the lane's next beat, decoded a cycle early, in copies.
+    // Each copy has its own block, because Yosys folds equal bits of one
+    // register into one flop whatever its keep attribute.
+    for (genvar group = 0; group <= BEAT_GROUPS; group++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+          take_high[group] <= 1'b0;
+          take_low[group] <= 1'b0;
+          take_late[group] <= 1'b0;
+          take_new[group] <= 1'b1;
+        end else begin
+          take_high[group] <= arriving_lane & ~arriving_delay;
+          take_low[group] <= arriving_lane & arriving_delay;
+          take_late[group] <= take_low[group];
+          take_new[group] <= ~arriving_lane & ~take_low[group];
+        end
       end
     end
 
@@ -1000,8 +1006,8 @@ module hmb_spine_relay
   // header register loads through its enable instead, because its load
   // depends on the far band's ready in the same cycle, and a clock gate would
   // check that against its own early clock.
-  localparam int HEADER_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS;
-  localparam int LINE_WORD_BITS = SLICE_BITS + ENTRY_BITS + ADDR_BITS + LINE_BITS + LINE_BYTES;
+  localparam int HEADER_BITS = INDEX_BITS + ENTRY_BITS + ADDR_BITS;
+  localparam int LINE_WORD_BITS = INDEX_BITS + ENTRY_BITS + ADDR_BITS + LINE_BITS + LINE_BYTES;
   localparam int RESPONSE_BITS = FABRIC_ID_BITS + 2 + LINE_BITS;
 
   logic                      line_word_clk;
@@ -1024,22 +1030,31 @@ module hmb_spine_relay
     .gated_clk   (response_word_clk)
   );
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (header_load) begin
-      header_word_n <= ~{slice_of_grant(header_grant), header_entry_next, header_addr_next};
+      header_word_n <= ~{index_of_grant(header_grant), header_entry_next, header_addr_next};
     end
   end
 
+  (* keep *)
   always_ff @(posedge line_word_clk) begin
-    line_word_n <= ~{slice_of_grant(line_grant), line_entry_next, line_addr_next, line_data_next, line_be_next};
+    line_word_n <= ~{index_of_grant(line_grant), line_entry_next, line_addr_next, line_data_next, line_be_next};
   end
 
   always_ff @(posedge response_word_clk) begin
     response_word_n <= ~{response_id_next, response_write_next, response_error_next, response_data_next};
   end
 
-  assign {header_slice, header_entry, header_addr} = ~header_word_n;
-  assign {line_slice, line_entry, line_addr, line_data, line_be} = ~line_word_n;
+  // The words hold the slot within the relay, so that no flop holds a
+  // constant slice bit.
+  logic [INDEX_BITS-1:0] header_index;
+  logic [INDEX_BITS-1:0] line_index;
+
+  assign {header_index, header_entry, header_addr} = ~header_word_n;
+  assign {line_index, line_entry, line_addr, line_data, line_be} = ~line_word_n;
+  assign header_slice = SLICE_BITS'(FIRST_SLICE + header_index);
+  assign line_slice = SLICE_BITS'(FIRST_SLICE + line_index);
   assign {response_id, response_write, response_error, response_data} = ~response_word_n;
 
 endmodule

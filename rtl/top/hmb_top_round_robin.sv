@@ -42,6 +42,7 @@ module hmb_top_round_robin #(
   assign pointer_advanced = {grant[WIDTH-2:0], grant[WIDTH-1]};
   assign grant_next = advance ? first_from(pointer_advanced, request_advance) : first_from(pointer, request_hold);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= WIDTH'(1);
