@@ -21,4 +21,6 @@ set place_setup_margin 0
 set max_wire_length 50
 
 # clock tree
-set clock_hold_margin 10
+# The sixth build met hold at FF by 1.3 ps in sign-off after a 10 ps margin
+# here, and a block's hold reads 4 to 6 ps worse in flat timing than alone.
+set clock_hold_margin 16
