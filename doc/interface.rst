@@ -433,3 +433,19 @@ The ring flops of each level form a segment of their own at the end of that
 level's chain 7 and shift on ``ring_clk``, the rest on ``core_clk``. Chain
 lengths are given in the plan. In functional mode ``scan_en`` is
 low.
+
+RTL freeze and outline
+----------------------
+
+The RTL of both levels is frozen at commit 5f5796d, with the slice outline
+104 x 134 um and the die 308.016 x 626 um. The outline is the one at which
+the routed slice (seventh build, hold margin 16 ps) comes to 53.4%
+utilization, inside the 54% +/- 1 target; a trial 4.5 um shorter came to
+55.2% already after its clock tree (run record "Slice outline and RTL
+freeze"). The last RTL change before the freeze gave the top's registers
+that synthesis had merged or held constant flops of their own, for the
+sign-off comparison of the final netlist with the RTL (run record "Top rtl
+check: registers that synthesis folded away"); that comparison has not yet
+run on a top built from the frozen RTL. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit.

@@ -1036,6 +1036,14 @@ has 6,146.6 um² of cells and 1,170.4 um² of macros, 53.5% of the core (run
 record "Slice routing"). Hold repair there may use the HB delay cells, which
 cut the number of hold cells by about a third.
 
+The outline was frozen with the RTL on the routed slice. Its sixth build
+routed at 52.2% with a hold margin of 10 ps. The hold margin then went to
+16 ps, since that build met hold at FF by only 1.3 ps, and a trial at 104 x
+129.5 um came to 55.2% after its clock tree, too close to the upper bound
+before global-route repair. The seventh build on 104 x 134 um routes at
+53.4% (run record "Slice outline and RTL freeze"). The outline stays 104 x
+134 um and the die 308.016 x 626 um.
+
 Slice pins
 ~~~~~~~~~~
 

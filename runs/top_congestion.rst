@@ -160,13 +160,57 @@ the first routed top:
    [INFO DRT-0199]   Number of violations = 31199.
    [INFO DRT-0267] cpu time = 05:56:31, elapsed time = 00:31:34, memory = 27821.14 (MB), peak = 30061.80 (MB)
 
-Its second pass had not ended when this record was written.
+The run was stopped with the session in its second pass. Run again to the
+router's own end (commit e5a2af9, same global route), the first pass gave the
+same 31,199 violations (38 min, beside other jobs), and the router then
+converged without help. The 692 overflows of the global route, most at the
+west ring pins, did not stop it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 9
+     - 17
+     - 25
+     - 32
+   * - violations
+     - 31,199
+     - 7,013
+     - 5,680
+     - 526
+     - 180
+     - 127
+     - 131
+     - 36
+     - 0
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2076206 um.
+   Total number of vias = 988612.
+   [INFO DRT-0267] cpu time = 23:53:03, elapsed time = 02:34:14, memory = 27959.61 (MB), peak = 33247.13 (MB)
+
+The whole route took 2 h 34 min at 12 threads. The finish stage (fill, DEF,
+netlist) and the GDS merge followed in 17 minutes. The placement picture of
+the routed top:
+
+.. image:: pictures/top_final_7.png
+   :width: 120
+
+Its sign-off is in the run record "Top GDS and first whole sign-off",
+section "Top on the sixth slice".
 
 Not run yet
 -----------
 
 * The spine stays 100 um wide. At 3,524 nets across the widest cut, the
   plan's track count would carry them from 28 um.
-* The top on the sixth slice is not routed, repaired or signed off yet, and
-  flat timing has not run on it.
-* The overflow at the west ring pins (M6) is not treated.
+* The overflow at the west ring pins (M6) is not treated; the detailed
+  router cleared it.

@@ -155,15 +155,88 @@ a clean route. The insertion delay is 160 ps lower than the estimate on
 placement parasitics (787.0 ps), because the routed H-tree is faster than
 the platform's clock-wire estimate.
 
+Top on the sixth slice
+----------------------
+
+The top of the run record "Spine congestion", section "Top on the sixth
+slice", routed to 0 violations (flow of commit e5a2af9, floorplan to global
+route of commit 1c7cdb8, the sixth slice build's routed views). Its finish
+stage and GDS merge ran, and then ``signoff run --record`` whole at ``-j 8``.
+The machine stopped before that run ended, and its reports went with the
+machine's build folder. What the run had printed by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what it found
+   * - lock, size, design, structure, bench, grid, placement, crossings,
+       coverage, macros, parasitics, corners, power, mutants
+     - pass
+     -
+   * - gatesim
+     - pass, 24 of 24
+     - failed on the first routed top before the ingress assertion change
+   * - equiv
+     - fail
+     - only because the open row for the slices' scan inputs had nothing
+       left to cover: the stitching of commit 3e64eb4 leaves those pins on
+       their RTL nets, so the row goes
+   * - timing, rtl, drc, lvs, routing, ir, electrical, clocks, sdc,
+       constrained, levels
+     - not ended
+     - the machine stopped first
+
+``make own-flat-SS`` read that run's netlists and SPEF with those of the
+sixth slice's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - target
+   * - hold WNS
+     - -46.7 ps (TNS -466.2 ps), fail
+     - 0
+   * - insertion delay, latest flop
+     - 543.7 ps, pass
+     - 590 ps
+   * - skew over 81,301 flops, ``core_clk``
+     - 97.7 ps, pass
+     - 100 ps
+   * - skew, ``ring_clk``
+     - 118.2 ps, fail (``u_slice_7/u_ring_stop/word_data[12]`` to
+       ``u_reset_ctrl.u_ring_reset_sync.rst_n``)
+     - 100 ps
+
+The setup line of that run was not read before the machine stopped, and
+``make own-flat-FF`` and the other own checks had not ended. The clean route
+brought insertion delay from 626.8 to 543.7 ps and the ``core_clk`` skew from
+199.8 to 97.7 ps, against the first routed top. The hold miss and the
+``ring_clk`` skew have no repair stage on the top yet: the top's flow has
+no ECO on extracted parasitics.
+
+The RTL has changed since this build (run record "Top rtl check: registers
+that synthesis folded away"), and so has the slice's hold margin; the next
+top is built on both.
+
 Open
 ----
 
-* Detailed routing of the spine: 110,011 violations after two passes,
-  densest around the two relays.
+* Detailed routing of the spine: closed on the sixth slice (section "Top
+  on the sixth slice").
 * Repair on extracted parasitics: setup, hold, slew and capacitance of the
   routed top; the flow has no top ECO stage yet.
-* IR drop of the top: 2.09% and 2.97% against its 1.5% share.
-* The equivalence item on the slices' scan inputs, which the configuration
-  cannot list.
-* The ``rtl`` check's 1,153 registers and 16 macro inputs, not yet read.
-* H-tree spread 15.7 ps at SS against 15 ps on the routed top.
+* IR drop of the top: 2.09% and 2.97% against its 1.5% share on the first
+  routed top; not measured on the clean route.
+* The equivalence item on the slices' scan inputs: closed by the stitching
+  of commit 3e64eb4 on the sixth slice.
+* The ``rtl`` check's 1,153 registers and 16 macro inputs: read, and the RTL
+  changed (run record "Top rtl check: registers that synthesis folded
+  away"); the check has not run on a top built from that RTL.
+* H-tree spread 15.7 ps at SS against 15 ps on the first routed top; not
+  measured on the clean route.
+* Hold -46.7 ps at SS and ``ring_clk`` skew 118.2 ps in flat timing of the
+  clean route; flat timing at FF not measured on it.
