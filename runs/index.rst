@@ -263,11 +263,48 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 14,153 (4_cts)
      - 1c7cdb8 on the fifth slice's views
    * - `Top on the sixth slice <top_congestion.rst>`__
-     - 5_2_route, first pass (second running)
+     - 5_2_route (0 violations after 33 passes), GDS, signoff (stopped with
+       the machine)
      - -135.0 (5_1_grt, scan hop)
      - -334.1
-     - not read
+     - -46.7 (flat, SS)
      - 692
-     - 31,199 (router, first pass)
+     - 0 (router)
      - 14,215 (4_cts)
-     - 1c7cdb8 on the sixth slice's views
+     - e5a2af9 (1c7cdb8 to global route) on the sixth slice's views
+   * - `Slice trial, 104 x 129.5 um <slice_outline.rst>`__ (scratch)
+     - 4_cts (stopped: 55.2%)
+     - not read
+     - not read
+     - -45.3 before repair
+     - not run
+     - not run
+     - not read
+     - 5f5796d with the outline and a 16 ps hold margin
+   * - `Slice, seventh build and whole sign-off <slice_outline.rst>`__
+     - 6_final, GDS, signoff (fails on one slew pin)
+     - +19.8 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - 0
+     - 0
+     - 6,083 (sign-off)
+     - 44e43d6
+   * - `Slice, slew margin 30% <slice_outline.rst>`__ (scratch)
+     - 6_final (four slew pins)
+     - +20.0 (6_final)
+     - 0
+     - +13.0 (6_final)
+     - 0
+     - 0
+     - 6,158.1 (6_final)
+     - 44e43d6 with the margin
+   * - `Top on the seventh slice, frozen RTL <top_signoff.rst>`__
+     - 5_2_route (0 violations after 55 passes), GDS, signoff (fails 8)
+     - -192.3 (sign-off, scan hop), -209.1 (flat)
+     - -757.2 (flat)
+     - -28.0 at FF (sign-off), -44.0 at SS (flat)
+     - 684
+     - 0 (router); 60 routing shorts, 2 LVS shorts
+     - 13,802 (sign-off)
+     - 4e9492c on the seventh slice's views

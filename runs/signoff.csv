@@ -2,32 +2,32 @@ name,figure,value
 hmb_slice,bench_cycles,5688
 hmb_slice,bench_read_bytes_per_cycle,64
 hmb_slice,bench_write_bytes_per_cycle,63.78
-hmb_slice,cell_area_um2,5916.86
+hmb_slice,cell_area_um2,6082.98
 hmb_slice,core_area_um2,13686.8
 hmb_slice,die_area_um2,13936
 hmb_slice,excepted_endpoints,232
 hmb_slice,exceptions,7
-hmb_slice,hold_slack_ns,0.001276
+hmb_slice,hold_slack_ns,0.012324
 hmb_slice,max_delays_ns,1
 hmb_slice,period_ns,1
-hmb_slice,power_mw,45.4575
-hmb_slice,setup_slack_ns,0.019957
+hmb_slice,power_mw,45.4988
+hmb_slice,setup_slack_ns,0.019823
 hmb_slice,synth_cells,31217
 hmb_slice,timed_endpoints,32224
-hmb_slice,wire_length_um,310132
+hmb_slice,wire_length_um,312383
 hmb_top,bench_cycles,5688
 hmb_top,bench_read_bytes_per_cycle,64
 hmb_top,bench_write_bytes_per_cycle,63.78
-hmb_top,cell_area_um2,16004
+hmb_top,cell_area_um2,13802.2
 hmb_top,core_area_um2,192609
 hmb_top,die_area_um2,192818
-hmb_top,excepted_endpoints,235
+hmb_top,excepted_endpoints,236
 hmb_top,exceptions,13
-hmb_top,hold_slack_ns,-0.186059
+hmb_top,hold_slack_ns,-0.036541
 hmb_top,max_delays_ns,9
 hmb_top,period_ns,1
-hmb_top,power_mw,431.142
-hmb_top,setup_slack_ns,-0.853283
-hmb_top,synth_cells,48139
-hmb_top,timed_endpoints,98963
-hmb_top,wire_length_um,3.12187e+06
+hmb_top,power_mw,415.147
+hmb_top,setup_slack_ns,-1.07862
+hmb_top,synth_cells,48236
+hmb_top,timed_endpoints,99178
+hmb_top,wire_length_um,2.06373e+06

@@ -96,6 +96,19 @@ underflow (GRT-0183) on a net of the write-merge buffer, the error the
 global-route script already notes for a wire-length limit there. That
 change is not in the flow.
 
+A second scratch build (its global-route stage at 4 threads, the later
+stages at 6) raised the first slew margin of the global-route stage from 20%
+to 30%. The global-route estimate of ``beat_be[19]`` read 209.9 ps at SS on
+the seventh build, over the 200 ps that a 20% margin allows, though that
+repair had left it. At 30% the repair buffered 96 nets instead of 43, and
+this one among them (a BUFx6f now drives the macro pin and the old buffer),
+at 53.5% utilization and -3.2 ps. Routed (0 violations after eight passes, 1
+h 6 min at 6 threads) and after its ECO, that build had four pins over the
+limit instead of one, all on write-merge data macro 2's ``wmask_in`` nets,
+the worst at 390.6 ps. The routes into that macro's mask pins come out far
+slower than the global route estimates them; the cause is not found, and
+the 30% margin is not in the flow.
+
 The outline
 -----------
 
@@ -107,5 +120,7 @@ Open
 ----
 
 * The one slew miss of the seventh build (287.5 ps at SS against 250 ps),
-  for which the ECO has no move that keeps the wires.
-* The top has not been built on the seventh slice to sign-off yet.
+  for which the ECO has no move that keeps the wires; the routes into
+  write-merge data macro 2's mask pins are to be read.
+* The top on the seventh slice is in the run record "Top GDS and first
+  whole sign-off", section "Top on the seventh slice, frozen RTL".

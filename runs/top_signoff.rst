@@ -222,6 +222,117 @@ The RTL has changed since this build (run record "Top rtl check: registers
 that synthesis folded away"), and so has the slice's hold margin; the next
 top is built on both.
 
+Top on the seventh slice, frozen RTL
+------------------------------------
+
+The eighth top build: the frozen RTL and the flow of commit 4e9492c, on the
+seventh slice build's routed views (run record "Slice outline and RTL
+freeze"). Floorplan to global route took 15 minutes (684 units of overflow,
+659 of them on M6 at the west ring pins; -174.9 ps at global route on a scan
+hop). The detailed route reached 0 violations after 55 passes (30,559;
+6,517; 5,189; 474; 212; then a tail of 3 from pass 31 to 54) in 1 h 12 min
+at 12 threads, peak 32.9 GB, 2,063,728 um of wire and 968,491 vias. The
+finish stage and the GDS merge followed. ``signoff run --record`` whole at
+``-j 8`` took 41 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_top (not signed off): 21 passed; failed: rtl, routing, ir, drc, lvs, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what it found
+   * - lock, size, structure, placement, crossings, bench, design,
+       coverage, grid, equiv, macros, parasitics, corners, power, gatesim
+       (24 of 24), mutants, exceptions, clocks, constrained, sdc, goals
+     - pass
+     -
+   * - rtl
+     - fail, 5 of 6
+     - 1 of 22,154 registers differs, ``t2s_credit_snp`` (1,153 on the
+       first routed top); 14 netlist registers without partner (the scan
+       lockup latch and relay 1-2's DRS delay and slot registers)
+   * - slack
+     - fail, 19 of 30
+     - setup -192.3 ps at SS on 6 endpoints, the scan hop
+       ``u_slice_7/scan_out[6]`` to ``u_relay_rows_1_2/slot[3].item_low[6]``
+       SI; hold -28.0 ps at FF on 2,434 endpoints (worst
+       ``u_ring_stop/answer_data[13]`` to ``answer_data[12]`` SI, a scan
+       hop) and -36.5 ps in shift mode; ``scan_out[5]`` -1.079 ns in shift
+       mode after its lockup latch
+   * - electrical
+     - fail, 7 of 13
+     - 218 pins over 250 ps of slew at SS, worst 414.5 ps at the scan
+       enable of ``u_link_ingress/u_drs_load_gate.u_icg``
+   * - ir
+     - fail
+     - VDD 2.13% (14.9 mV at slice 6), VSS 3.01% (21.1 mV at slice 4),
+       against 1.5%
+   * - routing
+     - fail, 4 of 5
+     - 60 shorts of VSS to port pins on M5 at the south edge (y 0.270 um)
+   * - lvs
+     - fail, 6 of 7
+     - 2 shorts: VSS to ``m2s_req_addr[29]``, ``[30]`` and
+       ``m2s_rwd_addr[17]``; VDD to ``ring_out_data[10]`` to ``[12]``
+   * - drc
+     - fail, 3 of 11
+     - 1,922 M6 shapes wider than 640 nm, 360 V7 enclosures by M7, 44 M5 and
+       60 M6 bends at the edge pins, 22 M6 and 5 V6 spacings
+   * - levels
+     - fail
+     - the slice's whole run fails on its one slew pin
+
+The own checks on this top, with the seventh slice's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - flat setup WNS
+     - -209.1 ps (TNS -757.2 ps)
+     - +14.2 ps
+     - 0
+   * - flat hold WNS
+     - -44.0 ps (TNS -698.3 ps)
+     - -28.0 ps (TNS -10,176.8 ps)
+     - 0
+   * - insertion delay, latest flop
+     - 632.3 ps (slice 5, ``u_ingress`` byte enable)
+     - 426.4 ps
+     - 590 ps
+   * - skew, ``core_clk``, 81,355 flops
+     - 132.3 ps
+     - 117.8 ps
+     - 100 ps
+   * - skew, ``ring_clk``, 525 flops
+     - 118.8 ps
+     - 38.7 ps
+     - 100 ps
+   * - H-tree spread at the slice pins
+     - 26.3 ps (slice 0 331.2 ps, slice 5 357.4 ps)
+     - 22.8 ps
+     - 15 ps
+
+Hold buffers 0.99% of the top's cell area, no SLVT cell, channels 9.96 to
+10.04 um, the four-state simulation (no unknown control output in 400
+cycles) and the die's scan shift through all eight chains of 10,234 flops
+pass. The IR sum is 2.85% on VDD and 3.68% on VSS against 2.5%.
+
+Against the top on the sixth slice, the route converged in half the time,
+and the insertion delay and skew went up again: the H-tree reaches slice 5
+26 ps after slice 0, where the clock-tree stage's placement parasitics had
+them within 1.6 ps. Hold at both corners sits on scan hops and ring paths
+that no stage repairs after routing. The shorts in routing and lvs are at
+the die's edge pins on M5 and M6, where the port pins meet the grid.
+
 Open
 ----
 
@@ -229,14 +340,15 @@ Open
   on the sixth slice").
 * Repair on extracted parasitics: setup, hold, slew and capacitance of the
   routed top; the flow has no top ECO stage yet.
-* IR drop of the top: 2.09% and 2.97% against its 1.5% share on the first
-  routed top; not measured on the clean route.
+* IR drop of the top: 2.13% and 3.01% against its 1.5% share on the top on
+  the seventh slice.
 * The equivalence item on the slices' scan inputs: closed by the stitching
   of commit 3e64eb4 on the sixth slice.
-* The ``rtl`` check's 1,153 registers and 16 macro inputs: read, and the RTL
-  changed (run record "Top rtl check: registers that synthesis folded
-  away"); the check has not run on a top built from that RTL.
-* H-tree spread 15.7 ps at SS against 15 ps on the first routed top; not
-  measured on the clean route.
-* Hold -46.7 ps at SS and ``ring_clk`` skew 118.2 ps in flat timing of the
-  clean route; flat timing at FF not measured on it.
+* The ``rtl`` check: 1 register (``t2s_credit_snp``) on the top of the
+  frozen RTL, against 1,153 on the first routed top.
+* H-tree spread 26.3 ps at SS against 15 ps, insertion delay 632.3 ps and
+  skew 132.3 ps on the top on the seventh slice.
+* Hold -44.0 ps at SS and -28.0 ps at FF in flat timing, and ``ring_clk``
+  skew 118.8 ps at SS.
+* The shorts of supply to edge pins (60 in routing, 2 in lvs) and the M6
+  width and V7 enclosure rules of the deck.
