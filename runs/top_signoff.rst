@@ -330,8 +330,10 @@ Against the top on the sixth slice, the route converged in half the time,
 and the insertion delay and skew went up again: the H-tree reaches slice 5
 26 ps after slice 0, where the clock-tree stage's placement parasitics had
 them within 1.6 ps. Hold at both corners sits on scan hops and ring paths
-that no stage repairs after routing. The shorts in routing and lvs are at
-the die's edge pins on M5 and M6, where the port pins meet the grid.
+that no stage repairs after routing. The shorts in routing are VSS against
+south-edge port pins on M5 at y 0.270 um, the first rail above the edge; a
+look at the finished database found no VSS or VDD special wire on M5 near
+one of them (x 190 to 210 um), so their source is not read yet.
 
 Open
 ----
