@@ -60,16 +60,19 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Each slice's chain ends in a lockup latch that is open while the clock is
 # low, so every hop from one slice's scan_out through the top to the next
-# slice's scan_in, and the last one to scan_out, is a half-cycle path. In
-# this mode scan_en is held low, so a slice's scan_in reaches only the scan
-# input of its first flop, which the flop's multiplexer does not select,
-# and scan_out is not read. The scan stitching stage stops on any scan flop
-# or lockup whose enable is not scan_en, so this holds on every chain. These
-# hops are timed in shift mode instead.
+# slice's scan_in or to the first flop of the top's own segment, and the
+# last one to scan_out, is a half-cycle path. In this mode scan_en is held
+# low, so a slice's scan_in reaches only the scan input of its first flop,
+# and a slice's scan_out only the scan input of the top's first flop, which
+# the flops' multiplexers do not select, and scan_out is not read. The scan
+# stitching stage stops on any scan flop or lockup whose enable is not
+# scan_en, so this holds on every chain. These hops are timed in shift mode
+# instead.
 # Chain 7 ends in the ring_clk segment, whose hops stay under the bound on
 # crossings below.
 set_false_path -setup -from [get_clocks core_clk] -to [get_pins u_slice_*/scan_in*]
 set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+set_false_path -setup -through [get_pins u_slice_*/scan_out*]
 
 # The reset pins are asynchronous and feed only the first stage of their
 # reset synchronizer. The bound keeps the pin-to-synchronizer wire inside

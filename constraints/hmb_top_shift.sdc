@@ -30,9 +30,12 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # scan chains
+# Each chain ends in a lockup latch, which opens on the falling edge, half a
+# period into the shift cycle. The tester strobes scan_out 2 ns ahead of the
+# next rising edge.
 set_input_delay {*}$core -max 5000 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # The functional ports hold still while shifting. They keep the same share

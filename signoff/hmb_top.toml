@@ -22,6 +22,17 @@ output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The chains end in lockup latches that open on the falling edge, half a
+# period into the shift cycle; the tester strobes scan_out 2 ns ahead of
+# the next rising edge.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

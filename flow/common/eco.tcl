@@ -42,7 +42,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 20 -sequence vt_swap
 
 # Slew. The driver of each net over the limit takes the next faster flavour.
+# The limit is lowered by a tenth for these rounds, so that drivers near it
+# take a faster flavour too. On the seventh build this swapped six more
+# drivers; the one pin over the limit, at 287.5 ps after a route far longer
+# than its global route, stayed there, since its driver has no faster form.
 set flavour_next {R L L SL}
+set_max_transition 225 [current_design]
 for {set round 1} {$round <= 2} {incr round} {
   sta::with_output_to_variable slew_report {
     report_check_types -max_slew -violators
@@ -68,6 +73,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "eco: slew round $round, $swapped drivers swapped"
 }
+set_max_transition 250 [current_design]
 
 # Clock slew. Sign-off holds the flops' clock pins to 60 ps at the typical
 # corner. The driver of a clock net with a flop over 57 ps there takes the

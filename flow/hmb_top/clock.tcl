@@ -1,5 +1,5 @@
 # hmb_top clock trees: core_clk as a scripted H-tree, the tree builder below
-# its taps and for ring_clk, then setup and hold repair
+# its taps and for ring_clk. Repair follows in clock_repair.tcl.
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
@@ -406,18 +406,3 @@ puts $report [format "delay buffers: %d" $delay_buffers]
 close $report
 puts [exec cat $build/reports/4_cts_clock.txt]
 write_db $build/4_1_tree.odb
-
-# Port budgets now count from the tree's mean arrival, so the constraints
-# are read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
-write_db $build/4_cts.odb
-estimate_parasitics -placement
-report_stage 4_cts

@@ -1,32 +1,69 @@
-# hmb_top ECO round on the routed database ($ECO_INPUT), with sign-off's
-# slow-corner parasitics ($ECO_SPEF): timing repair, legalization of the new
-# and resized cells only, and routing of the nets they touch
+# hmb_top ECO round on the routed database, on extracted parasitics at the
+# slow and the fast corner in one session ($CORNERS): slew and capacitance
+# repair, then setup and hold repair with small margins. Only the new and
+# resized cells are legalized, the wires of the nets on them are removed,
+# and the router connects those nets again.
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $::env(ECO_INPUT)
+file mkdir $build/reports
+read_db $build/5_route.odb
 set block [ord::get_db_block]
 
 source flow/hmb_top/libs.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $::env(ECO_SPEF)
-set_dont_use $dont_use
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_dont_use $repair_dont_use
+set_propagated_clock [all_clocks]
+source flow/common/reports.tcl
+
+# extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_eco_before.spef
+}
+
+proc eco_summary {stage} {
+  global build
+  set file [open $build/reports/${stage}_summary.txt w]
+  foreach corner $::corners {
+    puts $file [format "%s setup wns %.1f ps, hold wns %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  sta::with_output_to_variable slews {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  puts $file "slew and capacitance violators: [llength [regexp -all -inline {\(VIOLATED\)} $slews]]"
+  close $file
+  puts [exec cat $build/reports/${stage}_summary.txt]
+}
+eco_summary 5_3_eco_before
 
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold
+# The repairs re-estimate the nets that they change from the global router,
+# which is started on the routed database.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M6-M7
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -start_incremental -allow_congestion
+
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 
 # Cells that kept their master are locked while the new and resized ones are
 # legalized, so that nothing else moves.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
@@ -36,21 +73,27 @@ detailed_placement
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# The router keeps old wires on nets whose pins moved, so those are cleared.
+# The router keeps old wires on nets whose pins changed or moved, so those
+# are cleared.
+set cleared 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt
-global_connect
-write_db $build/7_eco.odb
+puts "eco: $changed cells new, resized or moved, [expr {[llength [$block getInsts]] - [dict size $before]}] more cells, $cleared nets cleared"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+write_db $build/5_3_eco.odb

@@ -2,7 +2,7 @@
 # M5 supply pins and to the top's own rails through M5 straps
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/2_2_pins.odb
+read_db $build/2_1_floorplan.odb
 set block [ord::get_db_block]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -45,12 +45,17 @@ add_pdn_stripe -grid top -layer M9 -width $strap89_width -spacing $strap89_spaci
 add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid top -layers {M2 M5}
 # V6 and V7 need 78 nm between cuts, V8 114 nm; pdngen packs them closer.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 leaves an M6 pad as tall as its via array, and M6
+# may be at most 640 nm wide across its direction. Across the full 1.6 um
+# of an M8 strap the array had 20 rows and a pad of 1.536 um; eight rows
+# give a pad of 0.600 um.
+set stack_rows 8
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: a stack from each M8 strap to every M5 supply pin it crosses
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells hmb_slice -grid_over_pg_pins -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
 
@@ -60,4 +65,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-write_db $build/2_floorplan.odb
+write_db $build/2_2_pdn.odb

@@ -63,6 +63,9 @@ set tap_distance 25
 
 # pins
 set pin_pitch_tracks 2
+# The west pins take every fourth M6 track: at every second one, global
+# routing had 659 units of overflow on M6 over the west slice beside them.
+set west_pin_pitch_tracks 4
 set west_pin_layer M6
 set edge_pin_layer M5
 
