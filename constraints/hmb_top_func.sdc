@@ -70,9 +70,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # instead.
 # Chain 7 ends in the ring_clk segment, whose hops stay under the bound on
 # crossings below.
+set_false_path -setup -from [get_clocks core_clk] -through [get_pins u_slice_*/scan_out*]
 set_false_path -setup -from [get_clocks core_clk] -to [get_pins u_slice_*/scan_in*]
 set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
-set_false_path -setup -through [get_pins u_slice_*/scan_out*]
 
 # The reset pins are asynchronous and feed only the first stage of their
 # reset synchronizer. The bound keeps the pin-to-synchronizer wire inside

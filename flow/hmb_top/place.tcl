@@ -42,12 +42,11 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match scan_lockup_* [$inst getName]]} {
-      $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$channel_middle - 2.0}]]
-      incr moved
-    }
+  # the driver behind any buffers on the pin's net
+  lassign [scan_net_source [$bterm getNet]] kind inst
+  if {$kind eq "inst" && [string match scan_lockup_* [$inst getName]]} {
+    $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$channel_middle - 2.0}]]
+    incr moved
   }
 }
 if {$moved != 8} {
