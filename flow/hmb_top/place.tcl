@@ -32,27 +32,6 @@ write_db $build/3_1_global.odb
 # the shift paths
 source flow/common/scan_stitch.tcl
 
-# The lockup latch at the end of each die chain goes beside the west pins,
-# in the channel that holds them. It opens half a period into the shift
-# cycle, so the long wire belongs ahead of it, where the latch gives the bit
-# until the next rising edge to arrive, and not between it and scan_out.
-set channel_middle [expr {$die_height - $band_height - 2 * $slice_height - 1.5 * $channel_height}]
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} {
-    continue
-  }
-  # the driver behind any buffers on the pin's net
-  lassign [scan_net_source [$bterm getNet]] kind inst
-  if {$kind eq "inst" && [string match scan_lockup_* [$inst getName]]} {
-    $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$channel_middle - 2.0}]]
-    incr moved
-  }
-}
-if {$moved != 8} {
-  error "scan: $moved of 8 chain-end lockup latches found on scan_out"
-}
-
 # port buffers and repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
