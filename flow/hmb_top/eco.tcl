@@ -1,6 +1,7 @@
 # hmb_top ECO round on the routed database, on extracted parasitics at the
 # slow and the fast corner in one session ($CORNERS): slew and capacitance
-# repair, then setup and hold repair with small margins. Only the new and
+# repair, then setup and hold repair with margins of 5 and 3 ps, which keep
+# the new cells, and so the nets to route again, few. Only the new and
 # resized cells are legalized, the wires of the nets on them are removed,
 # and the router connects those nets again.
 source flow/hmb_top/setup.tcl
@@ -55,8 +56,8 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adj
 global_route -start_incremental -allow_congestion
 
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
 
 # Cells that kept their master are locked while the new and resized ones are
 # legalized, so that nothing else moves.
