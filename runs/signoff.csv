@@ -10,7 +10,7 @@ hmb_slice,exceptions,7
 hmb_slice,hold_slack_ns,0.012324
 hmb_slice,max_delays_ns,1
 hmb_slice,period_ns,1
-hmb_slice,power_mw,45.4988
+hmb_slice,power_mw,45.4989
 hmb_slice,setup_slack_ns,0.019823
 hmb_slice,synth_cells,31217
 hmb_slice,timed_endpoints,32224

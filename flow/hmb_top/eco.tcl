@@ -96,5 +96,26 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved, [expr {[llength [$block getInsts]] - [dict size $before]}] more cells, $cleared nets cleared"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+write_db $build/5_3_eco_placed.odb
+
+# The router can stop on a pin that it finds no access point for, on a net
+# that was not touched (DRT-1231). The wires of the nets on the named pins
+# are then removed too and the router starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  puts "eco: detailed route attempt $attempt stopped: $message"
+  set pins [regexp -all -inline {[^\s(){}]+/[^\s(){}.]+} $message]
+  if {$attempt == 3 || ![string match *1231* $message] || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "eco: clearing [[$iterm getNet] getName] for $name"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
 write_db $build/5_3_eco.odb
