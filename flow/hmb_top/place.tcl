@@ -28,6 +28,15 @@ global_placement -density $place_density -routability_driven -timing_driven
 
 write_db $build/3_1_global.odb
 
+# Logic without a load goes before stitching. Hierarchical synthesis keeps
+# registers behind module outputs that nothing reads, such as relay 1-2's
+# credit, held and tag bits of slices 4 to 7; a chain through them would make
+# them live, and the rtl check then found t2s_credit_snp to differ. On the
+# netlist of the frozen RTL this removed 713 cells, 82 of them flops.
+set cells_before [llength [$block getInsts]]
+eliminate_dead_logic
+puts "place: [expr {$cells_before - [llength [$block getInsts]]}] cells without a load removed"
+
 # Scan chains, stitched by location ahead of repair, so that repair sees
 # the shift paths
 source flow/common/scan_stitch.tcl
