@@ -56,3 +56,30 @@ explained: ``t2s_credit_snp``, the third register that differs, and the 5
 undecided registers of the fabric ingress steer, which rest on the check's
 random cycles. A bounded proof that the slot-index words match the old
 behaviour timed out; the bench is the evidence there.
+
+The difference after scan stitching
+-----------------------------------
+
+On the top routed on the seventh slice the ``rtl`` check still found one
+register whose next state differs, ``t2s_credit_snp``. The check was run
+with ``--only rtl`` on scratch databases of the top at each step of
+placement. The floorplan and the globally placed database passed 6 of 6;
+the database right after ``scan_stitch.tcl`` failed with
+``t2s_credit_snp``, 6 undecided registers of the fabric ingress steer and
+15 netlist registers without a partner (relay 1-2's DRS and NDR delay and
+slice registers, relay 3-4's request registers, and a lockup latch).
+
+Stitching changes only scan inputs, and the check compares with
+``scan_en`` held at 0, so the function of the design does not change. What
+changed is which flops are live: hierarchical synthesis keeps registers
+behind relay outputs that nothing at the top reads (relay 1-2's credit,
+held and tag bits of slices 4 to 7, among others), and in the floorplan
+netlist their outputs drive nothing. A chain through them gives each a
+load, and from then on the check no longer matched them as it had.
+
+The top's placement now runs ``eliminate_dead_logic`` after global
+placement and before stitching (commit d049545). On a scratch top of the
+frozen RTL, with the placed slice's views, it removed 713 cells, 82 of
+them flops, and 8 chains of 22,142 flops were stitched; ``--only rtl`` on
+the stitched database then passed 6 of 6 in 41 seconds, with only the
+lockup latch left without a partner and no register undecided.
