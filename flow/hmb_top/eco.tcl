@@ -144,10 +144,10 @@ write_db $build/5_3_eco_placed.odb
 # The router can stop on a pin that it finds no access point for, on a net
 # that was not touched (DRT-1231). The wires of the nets on the named pins
 # are then removed too and the router starts again, at most three times.
-# Like the route stage, it stops after five passes: its sixth, the first on
-# guide tiles, stopped the tenth build's route with a C++ error.
+# Like the route stage, it stops after passes 0 to 4: the next, the first on
+# guide tiles, stopped the tenth build's route twice with a C++ error.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 5} message]} {
+  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 4} message]} {
     break
   }
   puts "eco: detailed route attempt $attempt stopped: $message"
