@@ -308,3 +308,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 0 (router); 60 routing shorts, 2 LVS shorts
      - 13,802 (sign-off)
      - 4e9492c on the seventh slice's views
+   * - `Top, ninth build: pins clear of the grid, hold at SS and FF <top_signoff.rst>`__
+     - detailed route, pass 18 (tail of 6), machine stopped
+     - +9.3 (5_1_grt)
+     - 0
+     - -31.5 after repair (4_cts, SS and FF)
+     - 0
+     - 6 (router, pass 18)
+     - 14,907 (4_cts)
+     - e2fed2d on the seventh slice's views
+   * - `Top, tenth build <top_signoff.rst>`__, detailed route
+     - 5_route after pass 4 (the next pass stops with a C++ error)
+     - +6.3 (5_1_grt)
+     - 0
+     - -33.4 after repair (4_cts, SS and FF)
+     - 0
+     - 33 (router, pass 4)
+     - 14,811.0 (4_cts)
+     - d049545 to global route, 1bc03d9 for the route

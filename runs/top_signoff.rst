@@ -335,6 +335,73 @@ south-edge port pins on M5 at y 0.270 um, the first rail above the edge; a
 look at the finished database found no VSS or VDD special wire on M5 near
 one of them (x 190 to 210 um), so their source is not read yet.
 
+Ninth and tenth builds: pins clear of the grid, hold at both corners
+-------------------------------------------------------------------
+
+Both builds use the seventh slice build's routed views. Against the eighth
+build, the flow places the top's pins only where no supply shape on their
+layer reaches the die edge (a scratch floorplan had 1,850 overlaps of pins
+and VSS straps, none after), runs the power grid ahead of the pins, gives
+the west pins every fourth M6 track, limits the M5 to M8 via arrays to
+eight rows (an M6 pad of 0.600 um against 1.536 um, where the deck allows
+640 nm), repairs hold after the tree at SS and FF in one session with a
+15 ps margin, and has an ECO stage after routing.
+
+The ninth build (flow of commit e2fed2d) placed the pins at north 1,165
+and south 1,349 on M5 and west 119 on M6, met setup by 7.3 ps at placement,
+put the eight slice clock pins within 1.5 ps of each other (279.5 to 280.9
+ps), and inserted 11,650 hold buffers after the tree (10,932 endpoints,
+worst -44.6 ps before and -31.5 ps after, RSZ-0064). Global routing had no
+overflow (684 on the eighth build) and setup +9.3 ps. Detailed routing
+went 31,789; 6,650; 5,204; 258; 20; 6 and held a tail of 6 up to pass 18,
+about 64 minutes in, when the machine stopped; no database was kept.
+
+The tenth build ran on a new machine from an empty build folder. The slice
+came out as the seventh build did (setup +19.8 ps, hold +12.3 ps at FF,
+53.4%, the one slew pin at 287.51 ps), and its whole ``signoff run
+--record`` was SIGNOFF OPEN again: 26 checks pass, electrical is open on
+that pin. The top (flow of commit d049545 to global route) removed 713
+cells without a load before stitching (82 of them flops; run record "Top
+rtl check", section "The difference after scan stitching") and stitched
+22,142 flops into 8 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement
+     - setup +8.4 ps at SS; 77,346 cells, 13,327.5 um², 64.8% of the core
+   * - H-tree and trees
+     - slice pins 279.5 to 280.9 ps; target 514.4 ps against a mean of
+       487.9 ps at the slices' registers; top registers 451.6 to 548.2 ps;
+       103 delay buffers
+   * - repair after the tree, SS and FF
+     - 10,713 hold endpoints at -45.0 ps; 11,398 hold buffers, 5.72% of the
+       cell area (own check on ``4_cts.odb``); -33.4 ps left (RSZ-0064);
+       setup +9.2 ps; 92,319 cells, 14,811.0 um²
+   * - global route
+     - no overflow, setup +6.3 ps, 2,253,610 um
+
+The hold endpoint that repair left at -33.4 ps is a scan hop between two
+gated branches: ``u_relay_rows_1_2/slot[0].item_low[15]`` launches at
+257.0 ps at FF and ``u_relay_rows_3_4/response_word_n[156]`` captures at
+327.8 ps, with one hold buffer between them and 800.9 ps of setup slack at
+SS. The ECO stage now puts a chain of BUFx2 ahead of each endpoint that
+repair leaves below its margin (commit 732e350); on the clock-tree database
+with placement parasitics, one round put 421 buffers ahead of 402 endpoints
+and left none below 0 ps.
+
+Detailed routing at 12 threads went 32,037; 6,353; 5,176; 232; 33 in
+passes 0 to 4 and then stopped in its next pass, the first on guide tiles,
+with a C++ error (``vector<bool>::_M_fill_insert``) at 25 violations, and
+wrote no database. ``-droute_end_iter 5`` ran the same passes, still ran
+that pass, and stopped the same way, 55 minutes in. The router now stops
+after pass 4 in both the route and the ECO stage. The 33 violations left
+after pass 4 are small M2 shapes on single nets: 15 rect-only, 6 spacing, 6
+end-of-line keep-out, 5 shorts and 1 end-of-line spacing, in the link
+egress, fabric egress and relay 3-4.
+
 Open
 ----
 
