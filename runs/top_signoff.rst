@@ -402,22 +402,143 @@ after pass 4 are small M2 shapes on single nets: 15 rect-only, 6 spacing, 6
 end-of-line keep-out, 5 shorts and 1 end-of-line spacing, in the link
 egress, fabric egress and relay 3-4.
 
+The detailed route of pass 4 (flow of commit 1bc03d9) was taken through
+the finish stage and the GDS merge in a scratch folder, without the ECO
+stage, and ``signoff run`` whole at ``-j 7`` read it with a copy of the
+configuration whose ``odb`` and ``gds`` name that folder (no ``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what it found
+   * - lock, size, structure, placement, bench, crossings, design, equiv,
+       coverage, grid, parasitics, corners, macros, power, gatesim (24 of
+       24), exceptions, constrained, sdc, mutants
+     - pass
+     -
+   * - rtl
+     - 6 of 7
+     - every register and output matches; the one failed item is the
+       pending row for ``t2s_credit_snp``, which had nothing left to cover
+       and is removed
+   * - slack
+     - open, 22 of 30
+     - setup -13.9 ps at SS (2 endpoints, ``u_relay_rows_1_2/line_word_n[38]``
+       to the link egress RwD word), ``s2m_ndr_ready`` -25.4 ps at SS, hold
+       -45.1 ps at FF on 460 endpoints and -14.5 ps at SS on 5, worst the
+       scan hop from relay 1-2 slot 0 to relay 3-4's response word
+   * - electrical
+     - open, 7 of 13
+     - 194 pins over 250 ps at SS, worst 596.3 ps at the scan enable of
+       ``u_link_ingress/u_drs_load_gate.u_icg_split``; ``u_slice_6/ring_clk``
+       376.0 ps at TT
+   * - clocks
+     - fail, 14 of 16
+     - the clock pin of ``u_reset_ctrl.u_core_reset_sync.first_stage`` at
+       139.3 ps of slew at TT against 60 ps, in both modes
+   * - routing
+     - fail, 3 of 9
+     - the router's 33 violations after pass 4: 15 rect-only on M6 at
+       ``clock_branch_north``, 6 M5 spacings of VSS to south-edge pins at
+       y 0.305 um, 6 end-of-line keep-outs, 1 end-of-line spacing and 5
+       shorts on M2 between signal nets; no short of a supply to a pin (60
+       on the eighth build)
+   * - lvs
+     - open, 6 of 7
+     - the same 5 signal shorts; no supply short (2 on the eighth build)
+   * - ir
+     - open
+     - VDD 3.13% (21.9 mV in ``u_slice_6``), VSS 3.81% (26.6 mV in
+       ``u_slice_4``), against 1.5%; 2.13% and 3.01% on the eighth build
+   * - drc
+     - DRC_RESULT
+     -
+
+The own checks on the same database, with the slice's whole run of this
+session (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - flat setup WNS
+     - -21.7 ps (TNS -61.6 ps)
+     - +199.4 ps
+     - 0
+   * - flat hold WNS
+     - -14.5 ps (TNS -55.7 ps)
+     - -45.1 ps (TNS -1,933.8 ps)
+     - 0
+   * - insertion delay, latest flop
+     - 549.1 ps (slice 3, ``u_ingress`` byte enable)
+     - 378.0 ps
+     - 590 ps
+   * - skew, ``core_clk``, 81,273 flops
+     - 117.8 ps
+     - 108.2 ps
+     - 100 ps
+   * - skew, ``ring_clk``, 525 flops
+     - 129.1 ps
+     - 63.5 ps
+     - 100 ps
+   * - H-tree spread at the slice pins
+     - 19.4 ps (slice 6 254.7 ps, slice 3 274.1 ps)
+     - 17.8 ps
+     - 15 ps
+
+Hold buffers take 5.72% of the top's cell area (11,398 buffers), no cell is
+SLVT, the channels are 9.96 to 10.04 um and the slice's utilization 53.4%:
+these pass. OWN_REST
+
+Against the eighth build, the pins no longer touch the grid: the 60 supply
+shorts in routing and the 2 in LVS are gone. The rtl check passes. Insertion
+delay came down from 632.3 to 549.1 ps and the ``core_clk`` skew from 132.3
+to 117.8 ps at SS. Setup at SS improved from -192.3 to -13.9 ps, since the
+scan hop out of a slice is no longer timed at 1 GHz in the functional mode.
+Hold at FF is no better without the ECO: the 460 misses are scan hops and
+ring paths of -45.1 ps at most, the figures that the ECO's repair took to
++3.0 ps before its route was stopped. The IR drop rose by about one point
+on each rail when the M5 to M8 stacks went from 20 to 8 rows, so the stacks
+carry a larger share of the drop than the per-cut estimate gave.
+
+The tenth build's ECO stage (commit 1bc03d9) read the routed database and
+its extracted parasitics at SS and FF:
+
+.. code-block:: text
+
+   before   ss setup wns -51.6 ps, hold wns -23.1 ps
+            ff setup wns 195.0 ps, hold wns -45.1 ps
+            slew and capacitance violators: 194
+   repair   repair_design: 53 buffers in 44 nets, 13 cells resized
+            repair_timing -setup: 4 endpoints, 4 cells resized
+            repair_timing -hold: 1,073 endpoints, 1,310 hold buffers
+            delay-buffer chains: no endpoint left below 3 ps
+   after    ss setup wns 6.5 ps, hold wns 3.3 ps
+            ff setup wns 224.8 ps, hold wns 3.0 ps
+            slew and capacitance violators: 20
+            1,380 cells new, resized or moved, at most 16.6 um; 1,321 nets cleared
+
+It wrote ``5_3_eco_placed.odb`` and began its detailed route, which a
+memory guard stopped at 2 GB free while the sign-off run shared the
+machine. These figures are the flow's own timing on extracted parasitics
+with estimates for the changed nets, not sign-off's.
+
 Open
 ----
 
-* Detailed routing of the spine: closed on the sixth slice (section "Top
-  on the sixth slice").
-* Repair on extracted parasitics: setup, hold, slew and capacitance of the
-  routed top; the flow has no top ECO stage yet.
-* IR drop of the top: 2.13% and 3.01% against its 1.5% share on the top on
-  the seventh slice.
-* The equivalence item on the slices' scan inputs: closed by the stitching
-  of commit 3e64eb4 on the sixth slice.
-* The ``rtl`` check: 1 register (``t2s_credit_snp``) on the top of the
-  frozen RTL, against 1,153 on the first routed top.
-* H-tree spread 26.3 ps at SS against 15 ps, insertion delay 632.3 ps and
-  skew 132.3 ps on the top on the seventh slice.
-* Hold -44.0 ps at SS and -28.0 ps at FF in flat timing, and ``ring_clk``
-  skew 118.8 ps at SS.
-* The shorts of supply to edge pins (60 in routing, 2 in lvs) and the M6
-  width and V7 enclosure rules of the deck.
+* The ECO stage's detailed route on the repaired database, and a whole
+  sign-off run of the top after it.
+* The router's stop on its first guide-tile pass, and the 33 violations
+  that five passes leave.
+* IR drop of the top: 3.13% and 3.81% against its 1.5% on the tenth build.
+* H-tree spread 19.4 ps at SS against 15 ps, ``core_clk`` skew 117.8 ps and
+  ``ring_clk`` skew 129.1 ps at SS on the tenth build.
+* The slew at the scan enables of the clock gates and at ``u_slice_6``'s
+  ``ring_clk`` pin, and the clock slew at the core reset synchronizer.
+* The M5 spacings of VSS to south-edge pins at y 0.305 um, and the deck
+  rules (DRC_SHORT).
