@@ -405,7 +405,13 @@ egress, fabric egress and relay 3-4.
 The detailed route of pass 4 (flow of commit 1bc03d9) was taken through
 the finish stage and the GDS merge in a scratch folder, without the ECO
 stage, and ``signoff run`` whole at ``-j 7`` read it with a copy of the
-configuration whose ``odb`` and ``gds`` name that folder (no ``--record``):
+configuration whose ``odb`` and ``gds`` name that folder (no ``--record``).
+It took 54 minutes beside the ECO stage:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_top (not signed off): 20 passed; failed: rtl, routing, clocks, record;
+   open: ir, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +421,7 @@ configuration whose ``odb`` and ``gds`` name that folder (no ``--record``):
      - what it found
    * - lock, size, structure, placement, bench, crossings, design, equiv,
        coverage, grid, parasitics, corners, macros, power, gatesim (24 of
-       24), exceptions, constrained, sdc, mutants
+       24), exceptions, constrained, sdc, mutants, goals
      - pass
      -
    * - rtl
@@ -453,8 +459,19 @@ configuration whose ``odb`` and ``gds`` name that folder (no ``--record``):
      - VDD 3.13% (21.9 mV in ``u_slice_6``), VSS 3.81% (26.6 mV in
        ``u_slice_4``), against 1.5%; 2.13% and 3.01% on the eighth build
    * - drc
-     - DRC_RESULT
-     -
+     - open, 3 of 5
+     - on 391 of the die's 1,953 windows: 8 M6 bends (M6.AUX.3) and 32 M6
+       widths at an even multiple of the minimum (M6.W.3), all near x 154 um
+       on the H-tree's M6 trunk; the M6 width over 640 nm (1,922 on the
+       eighth build), V7 enclosure (360), edge-pin bends, M6 and V6 spacing
+       rules no longer fail
+   * - levels
+     - open
+     - the slice's whole run is open on its one slew pin
+   * - record
+     - fail, 14 of 18
+     - the run was not recorded, and cell area, setup slack and the
+       exception counts differ from the eighth build's recorded figures
 
 The own checks on the same database, with the slice's whole run of this
 session (``make own-checks``):
@@ -493,7 +510,10 @@ session (``make own-checks``):
 
 Hold buffers take 5.72% of the top's cell area (11,398 buffers), no cell is
 SLVT, the channels are 9.96 to 10.04 um and the slice's utilization 53.4%:
-these pass. OWN_REST
+these pass. The four-state simulation saw no unknown control output in 400
+cycles after reset. The IR sum of both levels (``make own-ir``) is 3.86% on
+VDD (top 3.13 plus slice 0.73) and 4.47% on VSS (3.81 plus 0.67), against
+2.5% per rail. The die's scan shift simulation was not run on this build.
 
 Against the eighth build, the pins no longer touch the grid: the 60 supply
 shorts in routing and the 2 in LVS are gone. The rtl check passes. Insertion
@@ -540,5 +560,5 @@ Open
   ``ring_clk`` skew 129.1 ps at SS on the tenth build.
 * The slew at the scan enables of the clock gates and at ``u_slice_6``'s
   ``ring_clk`` pin, and the clock slew at the core reset synchronizer.
-* The M5 spacings of VSS to south-edge pins at y 0.305 um, and the deck
-  rules (DRC_SHORT).
+* The M5 spacings of VSS to south-edge pins at y 0.305 um, and the M6 bend
+  and width rules on the H-tree's trunk near x 154 um.
