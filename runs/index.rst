@@ -326,3 +326,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 33 (router, pass 4)
      - 14,811.0 (4_cts)
      - d049545 to global route, 1bc03d9 for the route
+   * - `Top, tenth build, finished without its ECO, whole sign-off <top_signoff.rst>`__
+     - 6_final and GDS from 5_route, signoff (fails rtl on a stale pending row, routing, clocks, record)
+     - -13.9 (sign-off), -21.7 (flat)
+     - -61.6 (flat)
+     - -45.1 at FF (sign-off), -14.5 at SS (flat)
+     - 0
+     - 33 (router); 5 routing and LVS shorts between signals
+     - 14,532 (sign-off)
+     - 1bc03d9 on the seventh slice's views
+   * - `Top, tenth build, ECO stage <top_signoff.rst>`__
+     - repairs and legalization (5_3_eco_placed); its detailed route stopped for memory
+     - +6.5 (flow, extracted)
+     - not read
+     - +3.0 at FF (flow, extracted)
+     - not run
+     - not run
+     - not read
+     - 1bc03d9
