@@ -197,8 +197,12 @@ if {[llength [$clock_net getITerms]] != 1} {
   error "clock: core_clk still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the root"
 }
 
-# The H-tree nets get double width and spacing.
-create_ndr -name htree -spacing {M6:M7 *2} -width {M6:M7 *2}
+# The H-tree nets get double spacing, and double width on M7. On M6 a
+# double width is an even multiple of the minimum, which M6.W.3 forbids on
+# a piece shorter than 641 nm, and its joins to single-width pieces bend
+# (M6.AUX.3, rect-only): 32 and 8 such places on the tenth build, all on
+# short M6 jogs at the spine centre.
+create_ndr -name htree -spacing {M6:M7 *2} -width {M7 *2}
 foreach name $htree_nets {
   assign_ndr -ndr htree -net $name
 }
@@ -243,6 +247,39 @@ foreach inst [$block getInsts] {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A register that placement took far from its leaf buffer gets a buffer
+# half-way along the wire. On the tenth build the core reset synchronizer's
+# first stage sat beside the west reset pin, 116 um from its leaf buffer,
+# with 148 ps of clock slew here at the slow corner and 139.3 ps at sign-off
+# (typical corner, routed) against 60 ps. The next worst register read
+# 57 ps here, and two clock gates 68 and 77 ps, which passed at sign-off.
+set far_slew_limit 90
+set far_serial 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $far_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getLocation] driver_x driver_y
+  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  puts [format "clock: %s at %.1f ps of slew, buffer at %s" [get_full_name $pin] [get_property $pin slew_max] $location]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+    -buffer_name clock_relay_$far_serial -net_name clock_relay_net_$far_serial
+  [$iterm getNet] setSigType CLOCK
+  incr far_serial
+}
+if {$far_serial > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Balance
 # The slices' registers see the H-tree down to the slice pin and then the

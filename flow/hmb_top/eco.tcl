@@ -1,9 +1,11 @@
-# hmb_top ECO round on the routed database, on extracted parasitics at the
-# slow and the fast corner in one session ($CORNERS): slew and capacitance
-# repair, then setup and hold repair with margins of 5 and 3 ps, which keep
-# the new cells, and so the nets to route again, few. Only the new and
-# resized cells are legalized, the wires of the nets on them are removed,
-# and the router connects those nets again.
+# hmb_top ECO round on the routed database, first part, on extracted
+# parasitics at the slow and the fast corner in one session ($CORNERS):
+# slew and capacitance repair, then setup and hold repair with margins of 5
+# and 3 ps, which keep the new cells, and so the nets to route again, few.
+# Only the new and resized cells are legalized and the wires of the nets on
+# them are removed. The second part (eco_route.tcl) connects those nets
+# again, in a session of its own, so that a stopped router can start again
+# from this stage's database.
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
@@ -141,26 +143,3 @@ puts "eco: $changed cells new, resized or moved, [expr {[llength [$block getInst
 global_route -end_incremental -allow_congestion
 write_db $build/5_3_eco_placed.odb
 
-# The router can stop on a pin that it finds no access point for, on a net
-# that was not touched (DRT-1231). The wires of the nets on the named pins
-# are then removed too and the router starts again, at most three times.
-# Like the route stage, it stops after passes 0 to 4: the next, the first on
-# guide tiles, stopped the tenth build's route twice with a C++ error.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 4} message]} {
-    break
-  }
-  puts "eco: detailed route attempt $attempt stopped: $message"
-  set pins [regexp -all -inline {[^\s(){}]+/[^\s(){}.]+} $message]
-  if {$attempt == 3 || ![string match *1231* $message] || ![llength $pins]} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach name $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      puts "eco: clearing [[$iterm getNet] getName] for $name"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-  }
-}
-write_db $build/5_3_eco.odb

@@ -113,7 +113,9 @@ proc pin_positions {count start step intervals} {
 }
 
 # A pin reaches 0.3 um into the die. Supply shapes within 0.4 um of the edge
-# keep the pins a track clear of their sides.
+# keep the pins two tracks clear of their sides: at one track, six south
+# pins beside an M5 VSS strap broke the router's M5 spacing on the tenth
+# build, where the router's wire left the pin's end beside the strap.
 set pin_length 0.3
 set supply_reach 0.4
 
@@ -129,7 +131,7 @@ foreach {edge y patterns} [list \
   north $die_height {fab_req_* fab_rsp_*} \
   south 0 {m2s_req_* m2s_rwd_* m2s_birsp_* s2m_ndr_* s2m_drs_* s2m_bisnp_*}] {
   set names [port_bits $block $patterns]
-  set intervals [supply_intervals $edge_pin_layer $edge $supply_reach [expr {$edge_pitch + 0.012}]]
+  set intervals [supply_intervals $edge_pin_layer $edge $supply_reach [expr {2 * $edge_pitch + 0.012}]]
   # centred once without and once with the skipped places
   set span [expr {[llength $names] * $edge_step}]
   for {set pass 0} {$pass < 2} {incr pass} {

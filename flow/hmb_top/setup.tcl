@@ -70,15 +70,24 @@ set west_pin_layer M6
 set edge_pin_layer M5
 
 # power grid: M5 pairs in the top's own areas, M8 and M9 pairs over the
-# die. The M8 pitch, about 8 um, divides the row pitch of the slices, so
-# that a pair lies in the middle of every channel.
+# die. The pitch of both, about 8 um, divides the row pitch of the slices,
+# so that an M8 pair straddles the middle of every channel and of every
+# slice row. Over the slices a second set of M8 pairs lies half-way between.
+# Sign-off's drop analysis feeds each slice's current into its M5 supply
+# pins at the slice's middle, and the drop there is mostly along those
+# 0.12 um pins to the nearest stack from M8 and in the stack itself: with
+# one M8 pair every 8 um, 4 um apart, it read 3.13% (VDD) and 3.81% (VSS)
+# on the tenth build. M8 straps must be 1 um apart (M8.S.8), so a pair of
+# 1 um straps 2 um apart keeps both rails a micron from the middle.
 set rail_pitch 0.54
 set strap5_width 0.12
 set strap5_spacing 0.072
 set strap5_pitch 5.4
-set strap89_width 1.6
 set row_pitch [expr {$slice_height + $channel_height}]
 set strap89_pitch [expr {$row_pitch / round($row_pitch / 8.0)}]
+set strap9_width 1.6
+set strap8_width 1.0
+set strap8_gap 2.0
 
 # placement
 set place_density 0.55

@@ -30,7 +30,8 @@ TOP_CTS_KEY := $(call key,$(TOP_PLACE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/
 TOP_GROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/global_route.tcl flow/common/reports.tcl)
 TOP_ROUTE_KEY := $(call key,$(TOP_GROUTE_KEY),$(TOP_SETUP) flow/hmb_top/route.tcl)
 TOP_ECO_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/eco.tcl flow/common/reports.tcl)
-TOP_FINAL_KEY := $(call key,$(TOP_ECO_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
+TOP_ECO_ROUTE_KEY := $(call key,$(TOP_ECO_KEY),$(TOP_SETUP) flow/hmb_top/eco_route.tcl)
+TOP_FINAL_KEY := $(call key,$(TOP_ECO_ROUTE_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
 
 # A stage whose result is gone runs again.
 $(if $(wildcard $(TOP)/1_synth.v),,$(shell rm -f $(TOP)/stamps/synth.*))
@@ -39,10 +40,11 @@ $(if $(wildcard $(TOP)/3_place.odb),,$(shell rm -f $(TOP)/stamps/place.*))
 $(if $(wildcard $(TOP)/4_cts.odb),,$(shell rm -f $(TOP)/stamps/cts.*))
 $(if $(wildcard $(TOP)/5_1_grt.odb),,$(shell rm -f $(TOP)/stamps/groute.*))
 $(if $(wildcard $(TOP)/5_route.odb),,$(shell rm -f $(TOP)/stamps/route.*))
-$(if $(wildcard $(TOP)/5_3_eco.odb),,$(shell rm -f $(TOP)/stamps/eco.*))
+$(if $(wildcard $(TOP)/5_3_eco_placed.odb),,$(shell rm -f $(TOP)/stamps/eco.*))
+$(if $(wildcard $(TOP)/5_3_eco.odb),,$(shell rm -f $(TOP)/stamps/eco_route.*))
 $(if $(wildcard $(TOP)/6_final.gds),,$(shell rm -f $(TOP)/stamps/final.*))
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-eco-route top-final top-early
 top: top-place
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -51,6 +53,7 @@ top-cts: $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 top-groute: $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 top-eco: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+top-eco-route: $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY)
 top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 # Yosys keeps merged Liberty in a cache under TMPDIR, keyed without the
@@ -92,17 +95,24 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 	$(TOP_LAYOUT_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/hmb_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 	touch $@
 
-# One ECO round on extracted parasitics at both corners, with the router
-# on as many threads as detailed routing
+# One ECO round on extracted parasitics at both corners, then the router on
+# the nets that it changed, on as many threads as detailed routing. The two
+# run as stages of their own, so that a stopped router starts again from
+# the repaired database.
 $(TOP)/stamps/eco.$(TOP_ECO_KEY): $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 	rm -f $(TOP)/stamps/eco.*
 	$(TOP_LAYOUT_ENV) CORNERS="ss ff" openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/hmb_top/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 	touch $@
 
+$(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+	rm -f $(TOP)/stamps/eco_route.*
+	$(TOP_LAYOUT_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/hmb_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_4_eco_route.log
+	touch $@
+
 # Fill and netlist, then the GDS with the cells' and the slices' layouts
 # merged in by the flow's own DEF to GDS script. KLayout finds the LEFs
 # through a copy of the platform's technology file with their full paths.
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY)
 	rm -f $(TOP)/stamps/final.*
 	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(SLICE)/final/hmb_slice.lef),<lef-files>$(lef)</lef-files>)|' \
