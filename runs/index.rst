@@ -344,3 +344,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not read
      - 1bc03d9
+   * - `Top, tenth build, ECO route <top_signoff.rst>`__
+     - 5_3_eco_placed routed again with every wire cleared; stopped after pass 1 (32,436; 6,570) for the eleventh build
+     - not read
+     - not read
+     - not read
+     - not run
+     - 6,570 (router, pass 1)
+     - not read
+     - 6f8e3a1
+   * - `Top, eleventh build, ECO, whole sign-off <top_signoff.rst>`__
+     - 6_final and GDS after route (7 violations), ECO repair and ECO route (14); signoff --record (fails drc on a stale pending row)
+     - -27.0 (sign-off and flat)
+     - -398.6 (sign-off)
+     - -14.2 at FF in shift mode (sign-off), +1.0 at FF (flat)
+     - 179 (5_1_grt)
+     - 14 (router); 4 routing and LVS shorts between signals
+     - 14,683 (sign-off)
+     - 6f8e3a1 on the seventh slice's views

@@ -336,7 +336,7 @@ look at the finished database found no VSS or VDD special wire on M5 near
 one of them (x 190 to 210 um), so their source is not read yet.
 
 Ninth and tenth builds: pins clear of the grid, hold at both corners
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Both builds use the seventh slice build's routed views. Against the eighth
 build, the flow places the top's pins only where no supply shape on their
@@ -548,17 +548,285 @@ memory guard stopped at 2 GB free while the sign-off run shared the
 machine. These figures are the flow's own timing on extracted parasitics
 with estimates for the changed nets, not sign-off's.
 
+ECO route on the tenth build, and the eleventh build
+----------------------------------------------------
+
+The ECO stage is now two stages, the repair (``eco.tcl``, writing
+``5_3_eco_placed.odb``) and the route (``eco_route.tcl``), so that a
+stopped router starts again from the repaired database. On the tenth
+build's repaired database, the router with only the changed nets cleared
+stood at 2,328,954 violations a fifth of the way into its first pass, and
+was stopped. With every signal and clock wire cleared and the guides of
+the incremental global route kept, it went 32,436 and 6,570 in passes 0
+and 1 (the route stage: 32,037 and 6,353), and was then stopped to give
+the machine to the eleventh build; it wrote no database. The tenth build
+therefore has no routed ECO database and no sign-off run after its ECO.
+
+The eleventh build (flow of commit 6f8e3a1, on the seventh slice build's
+views) carries one change for each cause found in the tenth build's
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item in the tenth build
+     - cause read in the layout and reports
+     - change
+   * - drc: 32 M6.W.3 and 8 M6.AUX.3; routing: 15 rect-only on M6
+     - the H-tree's non-default rule doubled the M6 width to 64 nm, an
+       even multiple of the minimum, which M6.W.3 forbids on pieces shorter
+       than 641 nm; the short M6 jogs at the spine centre joined
+       single-width pieces with a step (bend, rect-only)
+     - double spacing on M6 and M7, double width on M7 only
+   * - routing: 6 M5 spacings of VSS to south-edge pins at y 0.31 um
+     - the pins stood one track (48 nm) from the edge of an M5 VSS strap,
+       and the router's wire left the pin's end beside the strap
+     - pins two tracks clear of supply shapes on the north and south edges
+   * - clocks: ``u_reset_ctrl.u_core_reset_sync.first_stage`` at 139.3 ps
+       of clock slew at TT
+     - the flop sat beside the west reset pin, 116 um from the leaf buffer
+       that the tree builder gave it (148 ps of slew at SS in the flow)
+     - after the tree, every clock pin over 90 ps at SS gets a BUFx4
+       half-way to its driver
+   * - ir: VDD 3.13%, VSS 3.81% against 1.5%
+     - see below
+     - M8 pairs at half the pitch over the slices
+
+The drop study. Sign-off's drop analysis feeds each slice's 45.5 mW into its
+21 M5 supply pins per rail at the slice's middle, about 3.1 mA a pin. The
+segment currents of the tenth build's run (``ir/VDD.current.csv``) show
+that current running 1.24 um up the 0.12 um pin to the nearest stack from
+M8 (2.45 mA, about 12 mV) and then through the eight-row stack (about 3.5
+ohm, 8 mV): the drop is the pin and the stack, not the grid above. A
+floorplan-stage estimate (``analyze_power_grid`` on the grid database with
+the slices' power alone and the M9 straps as sources, in a scratch session;
+it is not a project check) read 3.02% and 3.77% on the tenth build's grid,
+against sign-off's 3.13% and 3.81% on the whole design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 over the slices
+     - VDD
+     - VSS
+     - why not taken
+   * - pairs of 1.6 um every 8 um (tenth build)
+     - 3.02%
+     - 3.77%
+     -
+   * - pairs of 1.6 um every 4 um, M9 too
+     - 1.56%
+     - 2.29%
+     - M8 straps 0.4 um apart break M8.S.8 (1 um between long straps)
+   * - pairs of 0.6 um every 1.6 um
+     - 1.12%
+     - 1.28%
+     - M8.S.8
+   * - pairs of 1.0 um every 4 um over the die
+     - 1.94%
+     - 2.27%
+     - global route of the eleventh build: 248 units of overflow on M6,
+       where the stacks close tracks in the channels
+   * - pairs of 1.0 um every 4 um over the slices, one pair 2 um apart
+       straddling each slice's middle; 8 um in the top's own areas
+     - 2.22%
+     - 2.22%
+     - taken
+   * - the same with 0.6 um straps
+     - 2.26%
+     - 2.01%
+     - no better on the worse rail
+
+With M8 straps at least 1 um apart and a stack of at most eight rows under
+the 640 nm M6 limit, the best place for a stack is a micron from the
+slice's middle, and a pin's 3.1 mA through a stack and a micron of pin
+costs about 1.5% on its own. The top's 1.5% is out of reach from the top:
+it needs the slice's supply pins wider than 0.12 um (more cuts per stack
+and less pin resistance), which changes the slice.
+
+The eleventh build, stage by stage (``make TOP=build/hmb_top11``, then the
+folder renamed to ``build/hmb_top`` for sign-off):
+
+.. code-block:: text
+
+   pins        north 1,165 (94.380 to 213.612 um), south 1,349 (84.876 to 222.924 um),
+               west 119 (307.088 to 352.400 um)
+   3_place     76,941 cells, setup -2.4 ps
+   4_cts       six clock-gate clock pins over 90 ps at SS got a half-way buffer
+               (90.0 to 141.0 ps); the core reset synchronizer's first stage lay
+               21 um from its leaf buffer and needed none
+               balance target 522.4 ps (tenth build 497.9 ps); 12,917 hold buffers;
+               93,422 cells, setup +1.6 ps
+   5_1_grt     overflow 179 (M6 152, M7 27; 0 on the tenth build), setup -46.8 ps
+               (far_granted to out_word_n[226] in the link egress, 37.5 ps of skew
+               against it)
+   5_route     passes 0 to 4 at 12 threads: 30,504; 6,055; 4,944; 210; 7
+               the 7 are one short and six end-of-line keep-outs on M2 between two
+               nets of the link egress; no M6 rect-only and no M5 spacing left
+   5_3_eco     before:  ss setup -104.3 ps, hold -4.8 ps; ff setup +192.1 ps,
+                        hold -20.3 ps; 139 slew and capacitance misses
+               repair_design 61 buffers in 42 nets, 6 resized; repair_timing
+               -setup 12 resized; repair_timing -hold 1,141 hold buffers; the
+               delay-buffer chains found no endpoint below 3 ps
+               after:   ss setup +9.1 ps, hold +13.2 ps; ff setup +197.3 ps,
+                        hold +3.0 ps; 26 slew and capacitance misses
+               1,222 cells new, resized or moved, at most 10.7 um; 1,224 nets cleared
+
+The global route was taken to detailed routing with its 179 units of
+overflow, against the flow's rule: a further floorplan pass did not fit the
+time left before sign-off. Its congestion report names three gcells at the west
+edge beside slice 2, where the west pins on M6 meet the denser stacks of
+the slice grid; where the rest lies was not read. The detailed router
+closed it (7 violations after pass 4, against 33 on the tenth
+build). The die's scan shift simulation (``scripts/scan_shift.sh`` on the
+eleventh build's placed database with the slice's) passed: eight chains of
+10,223 to 10,232 flops, every bit back after its chain's length.
+
+The eleventh build, finished (fill, netlist, GDS merge), went through
+``signoff run signoff/hmb_top.toml --record`` whole at ``-j 8`` with the
+machine to itself (45 minutes), on the slice's recorded whole run of the
+seventh build:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_top (not signed off): 21 passed; failed: drc; open: routing, ir, lvs,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what it found
+   * - lock, size, structure, bench, placement, design, coverage, equiv,
+       rtl, gatesim (24 of 24), crossings, grid, macros, mutants,
+       parasitics, corners, power, constrained, exceptions, sdc, goals
+     - pass
+     -
+   * - drc
+     - fail, 3 of 4
+     - the deck passes all 258 rules and the GDS matches the database; the
+       one failed item is the pending row ``hmb_top:drc:*``, which has
+       nothing left to cover and is removed
+   * - slack
+     - open, 28 of 30
+     - setup -27.0 ps at SS on 38 endpoints (TNS -398.6 ps), all from
+       ``u_link_egress/u_rwd_port.g_late.far_granted`` to the RwD output
+       and skid words; hold -14.2 ps at FF in shift mode on one endpoint,
+       ``u_ring_stop/u_request_sync.first_stage``; every other setup, hold,
+       output and pulse-width item passes, hold at FF in the functional
+       mode by +1.0 ps
+   * - electrical
+     - open, 7 of 13
+     - 19 pins over 250 ps at SS (194 on the tenth build): the eight
+       slices' ``ring_clk`` pins at 284.5 to 359.8 ps, and 11 data pins up
+       to 308.7 ps (the scan enable of
+       ``u_link_ingress/u_drs_load_gate.u_icg_split``); no capacitance miss
+   * - clocks
+     - open, 14 of 16
+     - two clock pins over 60 ps at TT, worst
+       ``u_reset_ctrl.u_ring_reset_sync.first_stage`` at 66.1 ps; the core
+       reset synchronizer is no longer among them; every port-skew item
+       passes
+   * - routing
+     - open, 3 of 10
+     - the ECO router's 14 violations after pass 4: shorts between signal
+       nets (3 on M2, 1 on M3), 7 end-of-line keep-outs and 1 end-of-line
+       spacing on M2 and M3, and 2 M3 spacings of VDD or VSS to a signal
+       at x 157 um in the spine; no opens, no M6 rect-only, no M5 spacing
+       at the edge pins
+   * - lvs
+     - open, 6 of 7
+     - the same 4 signal shorts; no supply short, no open
+   * - ir
+     - open, 0 of 2
+     - VDD 2.22% (15.5 mV in ``u_slice_6``), VSS 2.22% (15.5 mV in
+       ``u_slice_5``), against 1.5%, as the floorplan estimate gave
+   * - levels
+     - open
+     - the slice's whole run is open on its one slew pin
+   * - record
+     - not applicable
+     - the run's 16 figures were written to ``runs/signoff.csv``
+
+The own checks on this run's netlists and parasitics (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - flat setup WNS
+     - -27.0 ps (TNS -403.0 ps)
+     - +178.5 ps
+     - 0
+   * - flat hold WNS
+     - -3.0 ps (TNS -4.2 ps)
+     - +1.0 ps
+     - 0
+   * - insertion delay, latest flop
+     - 587.2 ps (slice 3, ``u_ingress`` byte enable)
+     - 399.2 ps
+     - 590 ps
+   * - skew, ``core_clk``, 81,273 flops
+     - 126.4 ps
+     - 110.2 ps
+     - 100 ps
+   * - skew, ``ring_clk``, 525 flops
+     - 108.3 ps
+     - 30.9 ps
+     - 100 ps
+   * - H-tree spread at the slice pins
+     - 15.6 ps (slice 0 296.6 ps, slice 3 312.2 ps)
+     - 14.0 ps
+     - 15 ps
+
+Hold buffers take 6.98% of the top's cell area (14,058 buffers), no cell is
+SLVT, the channels are 9.96 to 10.04 um, the slice's utilization 53.4%,
+and the four-state simulation saw no unknown control output in 400 cycles
+after reset: these pass. The IR sum of both levels (``make own-ir``) is
+2.95% on VDD (top 2.22 plus slice 0.73) and 2.89% on VSS (2.22 plus 0.67),
+against 2.5% per rail.
+
+Against the tenth build: drc passes (the H-tree's M6 at single width
+removed every M6.W.3 and M6.AUX.3 marker), the edge pins' M5 spacings and
+the M6 rect-only markers are gone, slew misses fell from 194 to 19, hold at
+FF from -45.1 ps on 460 endpoints to one shift-mode endpoint at -14.2 ps,
+and the top's drop from 3.13% and 3.81% to 2.22%. Setup at SS is worse
+(-27.0 against -13.9 ps): the flow read +9.1 ps after its ECO repair, and
+the full re-route moved the far_granted fan-out, whose launch clock comes
+37 ps after its capture clocks. The insertion delay rose from 549.1 to
+587.2 ps, 2.8 ps under the limit: the clock-gate relays raised the
+balance target by 24.5 ps, and the H-tree's M6 pieces are now single width.
+Skew at SS rose with it (117.8 to 126.4 ps); the H-tree spread fell from
+19.4 to 15.6 ps.
+
+A slice ECO was tried in a scratch folder: ``repair_design`` on the
+routed slice's extracted parasitics put 2 buffers on 4 nets and left no
+slew miss in the flow's terms (the one sign-off pin, 287.51 ps, read the
+same there), and a full re-route of the slice was started and stopped in
+its first pass to give the top's ECO route the machine. The slice was not
+changed.
+
 Open
 ----
 
-* The ECO stage's detailed route on the repaired database, and a whole
-  sign-off run of the top after it.
-* The router's stop on its first guide-tile pass, and the 33 violations
-  that five passes leave.
-* IR drop of the top: 3.13% and 3.81% against its 1.5% on the tenth build.
-* H-tree spread 19.4 ps at SS against 15 ps, ``core_clk`` skew 117.8 ps and
-  ``ring_clk`` skew 129.1 ps at SS on the tenth build.
-* The slew at the scan enables of the clock gates and at ``u_slice_6``'s
-  ``ring_clk`` pin, and the clock slew at the core reset synchronizer.
-* The M5 spacings of VSS to south-edge pins at y 0.305 um, and the M6 bend
-  and width rules on the H-tree's trunk near x 154 um.
+* Setup at SS: 38 endpoints behind the link egress's RwD grant register
+  (-27.0 ps); hold in shift mode at the ring stop's request synchronizer
+  (-14.2 ps at FF), a crossing from core_clk to ring_clk that only shift
+  mode times, where both clocks come from one source; the flow repairs
+  with the functional constraints alone.
+* The slices' ``ring_clk`` pins at 284.5 to 359.8 ps of slew; the flow's
+  half-way buffer reaches only pins named CLK, and the nets to those pins
+  were not read further.
+* The router's stop on its first guide-tile pass, and the 14 violations
+  that five passes of the ECO route leave (4 signal shorts).
+* IR drop of the top: 2.22% against its 1.5%; the rest needs wider supply
+  pins on the slice.
+* ``core_clk`` skew 126.4 ps at SS and 110.2 ps at FF, ``ring_clk`` skew
+  108.3 ps at SS, H-tree spread 15.6 ps at SS; insertion delay 2.8 ps under
+  its limit.
+* The slice's slew pin; a slice ECO with ``repair_design`` and a full
+  re-route, tried but not finished.
