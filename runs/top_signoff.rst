@@ -707,7 +707,8 @@ seventh build:
      - fail, 3 of 4
      - the deck passes all 258 rules and the GDS matches the database; the
        one failed item is the pending row ``hmb_top:drc:*``, which has
-       nothing left to cover and is removed
+       nothing left to cover and is removed; ``signoff run --only drc`` on
+       the same build with the row removed passes, 3 of 3 items
    * - slack
      - open, 28 of 30
      - setup -27.0 ps at SS on 38 endpoints (TNS -398.6 ps), all from
