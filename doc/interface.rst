@@ -449,3 +449,13 @@ check: registers that synthesis folded away"); that comparison has not yet
 run on a top built from the frozen RTL. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit.
+
+Changes after the freeze:
+
+* The output stage with late readies (link egress RwD port, fabric egress
+  response port) keeps its word select in one register copy per 64 bits
+  beside the grant register. Reason: the eleventh top's sign-off timing
+  report, setup -27.0 ps at the slow corner on 38 endpoints behind the one
+  grant register that selected all 630 bits of the RwD port (run record
+  "Top GDS and first whole sign-off", section "Twelfth top, a trial
+  through global routing").

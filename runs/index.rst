@@ -362,3 +362,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 14 (router); 4 routing and LVS shorts between signals
      - 14,683 (sign-off)
      - 6f8e3a1 on the seventh slice's views
+   * - `Top, twelfth build, trial to global route <top_signoff.rst>`__
+     - select copies in the output stages, half-way buffers on the slices' ring_clk pins, balance trim; through 5_1_grt only
+     - -0.4 (flow, 5_1_grt)
+     - not read
+     - not read
+     - 130 (5_1_grt)
+     - not run
+     - not read
+     - this commit's RTL and flow on the seventh slice's views

@@ -811,6 +811,67 @@ same there), and a full re-route of the slice was started and stopped in
 its first pass to give the top's ECO route the machine. The slice was not
 changed.
 
+
+Twelfth top, a trial through global routing
+-------------------------------------------
+
+Three causes read in the eleventh build's sign-off were fixed and a top was
+built from them through global routing (``make top-groute
+TOP=build/hmb_top12``, on the seventh slice's views), to judge them before
+detailed routing:
+
+* The RwD grant register ``far_granted`` of the link egress selected every
+  one of the port's 630 bits. The flow gave it eight buffers in series
+  (568 ps from its QN to the last of them in the sign-off path). The output stage now keeps the select in one register copy per
+  64 bits (``rtl/top/hmb_output_stage.sv``, both late-ready ports: 10
+  copies in the link egress, 9 in the fabric egress); the grant register
+  itself stays, for the stage's control.
+* The ring_clk tree drove four slice ``ring_clk`` pins from one BUFx12 over
+  about 240 um of wire (152.5 to 186.9 um from buffer to pin). The
+  half-way clock buffer after the trees now covers the slices'
+  ``ring_clk`` pins as well as pins named CLK.
+* The balance loop adds whole BUFx4 stages to the four leaves, and on this
+  build it stopped with the slices 23.9 ps under the target (511.9 ps
+  against 488.0 ps): its first pass came out 4.8 ps lower than the
+  eleventh's and took one stage less. A trim step now adds one BUFx2
+  (27.4 ps here) to each leaf when the slices are more than half of that
+  under the target. A first try with BUFx2 chains throughout, estimated at
+  20 ps a stage, overshot: they added 27.4 ps each, and the target rose to
+  558.5 ps.
+
+The RTL change passed the top's function checks (``signoff run
+signoff/hmb_top.toml --only lock,design,bench,coverage,mutants``: 5 of 5,
+mutants 28 of 30 and 20 of 20; the two survivors are the two described in
+the testbench document, renumbered 10 and 20). Synthesis gives 49,370 cells
+against 48,244, with less cell area after placement (14,861.5 against
+14,874.1 um2 at clock-tree stage); the extra cells were not read.
+
+.. code-block:: text
+
+   4_cts       ring_clk pins at 216.9 to 788.0 ps of slew (placement estimate)
+               got a half-way buffer each
+               balance: pass 1 target 520.1 ps, slices 451.2 ps; pass 3 target
+               511.9 ps, slices 488.0 ps; trim 517.7 ps
+               top registers 462.7 to 534.7 ps (eleventh: 475.4 to 538.1 ps)
+               94,044 cells, setup +4.8 ps
+   5_1_grt     overflow 130 (eleventh 179), setup -0.4 ps (eleventh -46.8 ps);
+               the worst path is m2s_req_ready into the clock gate of the
+               request port's skid register
+
+The ECO stage's changes were tried on the eleventh build's routed database
+(scratch folder, not routed further): slew repair to 20% under the limit,
+setup margin 20 ps, and the hold repair on the functional constraints
+without the two hold exceptions between core_clk and ring_clk, so that it
+covers the crossings as shift mode times them. Before: SS setup -104.3 ps,
+FF hold -20.3 ps, 139 slew and capacitance misses. After: SS setup +20.1
+ps, hold +13.2 ps; FF setup +197.3 ps, hold +3.0 ps; 8 slew and
+capacitance misses (the eight slice ``ring_clk`` pins, which that database
+has without their buffers); 705 hold endpoints repaired against 704, with
+1,143 hold buffers; 1,554 cells new, resized or moved.
+
+Detailed routing, the ECO route and sign-off of this trial were not run:
+the machine ran the clean-checkout ``make signoff`` beside it.
+
 Open
 ----
 

@@ -254,9 +254,13 @@ estimate_parasitics -placement
 # with 148 ps of clock slew here at the slow corner and 139.3 ps at sign-off
 # (typical corner, routed) against 60 ps. The next worst register read
 # 57 ps here, and two clock gates 68 and 77 ps, which passed at sign-off.
+# The slices' ring_clk pins are treated alike: on the eleventh build one
+# buffer of the ring_clk tree drove four slice pins over about 240 um of
+# wire, and the pins read 284.5 to 359.8 ps of slew at sign-off (slow
+# corner, routed) against 250 ps.
 set far_slew_limit 90
 set far_serial 0
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_slice_*/ring_clk]] {
   if {[get_property $pin slew_max] <= $far_slew_limit} {
     continue
   }
@@ -416,6 +420,27 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {[llength $delays] > 0} {
     set chain_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   }
+}
+
+# Trim. The slices take whole stages on all four leaves, so the passes can
+# leave them up to one stage (about 36 ps) under the target: 23.9 ps on a
+# build with the output stages' select copies, whose first pass came out
+# 4.8 ps lower than the eleventh build's and so one stage shorter on the
+# leaves. When the slices are more than half a BUFx2 stage under the
+# target, one BUFx2 goes ahead of each leaf. A BUFx2 stage added 27.4 ps
+# there, so the slices end within about 14 ps of the target either way.
+set trim_delay 27.4
+set slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
+set target [tcl::mathfunc::max {*}[dict values [dict map {inst pins} $groups {mean_arrival $pins}]]]
+if {$target - $slice_mean > $trim_delay / 2} {
+  set delay_master BUFx2_ASAP7_75t_R
+  foreach leaf $leaves {
+    add_delay $leaf 1
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "clock: trim, target %.1f ps, slices %.1f ps before and %.1f ps after a BUFx2 on each leaf" $target \
+    $slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]]
 }
 
 # Clock figures at the slow corner

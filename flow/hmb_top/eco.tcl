@@ -1,7 +1,11 @@
 # hmb_top ECO round on the routed database, first part, on extracted
 # parasitics at the slow and the fast corner in one session ($CORNERS):
-# slew and capacitance repair, then setup and hold repair with margins of 5
-# and 3 ps, which keep the new cells, and so the nets to route again, few.
+# slew and capacitance repair to 20% under the limit, then setup and hold
+# repair with margins of 20 and 3 ps. Since the second part routes every
+# net again, the margins cover the drift of a new route: on the eleventh
+# build the repair left setup at +9.1 ps and the re-routed top read -27.0 ps
+# at sign-off, and 11 data pins came out over the slew limit by up to 58.7
+# ps.
 # Only the new and resized cells are legalized and the wires of the nets on
 # them are removed. The second part (eco_route.tcl) connects those nets
 # again, in a session of its own, so that a stopped router can start again
@@ -14,7 +18,30 @@ set block [ord::get_db_block]
 
 source flow/hmb_top/libs.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_file
+
+# Hold between the two clocks. The functional constraints have no hold
+# check between core_clk and ring_clk, which are asynchronous there. In
+# scan shift the tester drives both from one source, and the shift mode
+# times each crossing with the same zero-cycle hold relation and the same
+# uncertainty and derates as a path within one clock. On the eleventh build
+# the request synchronizer of the ring stop missed hold by 14.2 ps at the
+# fast corner in shift mode alone. The ECO reads the functional constraints
+# without those two hold exceptions, so that its hold repair covers the
+# crossings as shift mode times them; setup across the clocks keeps its
+# bound of one core_clk period.
+set sdc_in [open $sdc_file]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set crossing_pattern {(?n)^set_false_path -hold -from \[get_clocks (core|ring)_clk\] -to \[get_clocks (core|ring)_clk\]$}
+set removed [regsub -all $crossing_pattern $sdc_text "" sdc_text]
+if {$removed != 2} {
+  error "eco: $removed hold exceptions between the clocks found in $sdc_file, not 2"
+}
+set eco_sdc $build/5_3_eco.sdc
+set sdc_out [open $eco_sdc w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
+read_sdc $eco_sdc
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use
@@ -57,8 +84,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 global_route -start_incremental -allow_congestion
 
-repair_design
-repair_timing -setup -setup_margin 5
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
 
 # repair_timing -hold stops with endpoints below its margin (RSZ-0064): on

@@ -108,7 +108,6 @@ module hmb_output_stage #(
         near_ready <= 1'b0;
         far_ready <= 1'b0;
         near_granted <= 1'b0;
-        far_granted <= 1'b0;
         prefer_far <= 1'b0;
       end else begin
         if (port_free) begin
@@ -120,7 +119,6 @@ module hmb_output_stage #(
         near_ready <= pick_near;
         far_ready <= pick_far;
         near_granted <= near_ready;
-        far_granted <= far_ready;
         if (room && near_sure && far_sure) begin
           prefer_far <= ~pick_far;
         end
@@ -137,7 +135,42 @@ module hmb_output_stage #(
     logic [WIDTH-1:0]      out_word_n;
     logic [1:0][WIDTH-1:0] skid_word_n;
 
-    assign incoming = ({WIDTH{far_granted}} & far_data) | ({WIDTH{~far_granted}} & near_data);
+    // The word select reaches every bit of the word. It takes one copy of
+    // its register per 64 bits, so that each copy drives a short net: a
+    // single register for the RwD port's 630 bits missed setup by 27.0 ps at
+    // the slow corner in sign-off behind its buffer tree (eleventh top
+    // build). The grant register and each copy have a block of their own
+    // with the keep attribute, because Yosys merges equal registers
+    // otherwise.
+    localparam int GROUP_BITS = 64;
+    localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
+
+    logic [GROUPS-1:0] far_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        far_granted <= 1'b0;
+      end else begin
+        far_granted <= far_ready;
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_select
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          far_select[group] <= 1'b0;
+        end else begin
+          far_select[group] <= far_ready;
+        end
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_incoming
+      assign incoming[bit_index] = (far_select[bit_index / GROUP_BITS] & far_data[bit_index]) |
+                                   (~far_select[bit_index / GROUP_BITS] & near_data[bit_index]);
+    end
 
     hmb_clock_gate u_out_gate (
       .clk         (clk),
