@@ -839,12 +839,16 @@ detailed routing:
   20 ps a stage, overshot: they added 27.4 ps each, and the target rose to
   558.5 ps.
 
-The RTL change passed the top's function checks (``signoff run
-signoff/hmb_top.toml --only lock,design,bench,coverage,mutants``: 5 of 5,
-mutants 28 of 30 and 20 of 20; the two survivors are the two described in
-the testbench document, renumbered 10 and 20). Synthesis gives 49,370 cells
-against 48,244, with less cell area after placement (14,861.5 against
-14,874.1 um2 at clock-tree stage); the extra cells were not read.
+The trial's netlist came from a first form of the RTL change, in which
+synthesis merged the grant register into one of its copies; the committed
+form gives the grant register a block of its own with the keep attribute,
+one flop more per port, and was synthesized but not placed. It passed the
+top's function checks (``signoff run signoff/hmb_top.toml --only
+lock,design,bench,coverage,mutants``: 5 of 5, lines 99.66%, branches
+99.25%, mutants 28 of 30 and 20 of 20; the two survivors are the two that
+the testbench document describes, renumbered 10 and 20). Synthesis gives
+49,370 cells against 48,244, with less cell area after the clock trees
+(14,861.5 against 14,874.1 um2); the extra cells were not read.
 
 .. code-block:: text
 
