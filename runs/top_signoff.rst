@@ -876,6 +876,32 @@ has without their buffers); 705 hold endpoints repaired against 704, with
 Detailed routing, the ECO route and sign-off of this trial were not run:
 the machine ran the clean-checkout ``make signoff`` beside it.
 
+
+Slice supply pin width, an estimate on the top's grid
+-----------------------------------------------------
+
+The top's floorplan and power grid were built again (``floorplan.tcl`` and
+``pdn.tcl`` of commit 4bc339e, on the eleventh build's netlist) on a copy
+of the routed slice's LEF in which each M5 supply pin was widened away from
+its partner, the 0.072 um gap between VDD and VSS kept. The drop came from
+the same estimate as before (``analyze_power_grid`` with the slices' 45.5
+mW at the typical corner and the grid's sources, in a scratch folder; not
+a project check, and it read the unchanged grid at the sign-off figure):
+
+.. code-block:: text
+
+   slice M5 supply pins   top drop VDD   top drop VSS
+   0.120 um (as built)    2.22%          2.22%
+   0.216 um               1.11%          1.12%
+   0.312 um               0.93%          0.82%
+
+0.216 and 0.312 um are widths of the kit's M5 width table (0.24 and 0.36
+um, tried first, are not). A 0.216 um pin brings the top under its 1.5%
+and, with the slice's 0.73% and 0.67%, the sum under 2.5%. The slice
+itself was not rebuilt: its M5 straps would take 0.504 um of each 5.4 um
+pitch instead of 0.312 um, and its routing, timing and own drop with them
+were not measured.
+
 Open
 ----
 
