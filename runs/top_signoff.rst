@@ -902,6 +902,32 @@ itself was not rebuilt: its M5 straps would take 0.504 um of each 5.4 um
 pitch instead of 0.312 um, and its routing, timing and own drop with them
 were not measured.
 
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff THREADS=10 SIGNOFF_JOBS=8`` ran once, whole, on a clean clone
+of commit d1301bc with an empty build folder (308 minutes). It rebuilt the
+slice through GDS and its views under the same stage keys as the seventh
+slice build, and the top under the same keys as the eleventh top build up to
+the ECO route; the route and ECO route gave the same violation counts pass
+for pass (30,504 ... 7; 30,696 ... 14). Results:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hmb_slice (not signed off): 27 passed; open: electrical
+   SIGNOFF OPEN hmb_top (not signed off): 23 passed; open: routing, ir, lvs,
+     slack, clocks, electrical, levels
+   own checks: the same figures as the eleventh build (flat SS setup -27.0 ps,
+     hold -3.0 ps; core_clk skew 126.4/110.2 ps; ring_clk skew 108.3 ps at SS;
+     H-tree spread 15.6 ps at SS; IR sum 2.95%/2.89%) fail; the rest pass
+   scan shift: slice PASS (8 chains, 1,189 cycles), die PASS (8 chains,
+     10,488 cycles); the broken-chain fault case fails as it should
+   make signoff: FAIL in signoff-own (exit 2)
+
+The top's drc passed in this run, as its stale pending row is gone. The
+changes of commit 4bc339e are not in this run.
+
 Open
 ----
 
