@@ -35,11 +35,12 @@ set_max_fanout 32 [current_design]
 # drivers and loads
 # Timing views are written without a driving cell, whose delay would
 # otherwise be counted into every arc of the view. Each output drives up to
-# 200 um of spine wire to its relay register, about 36 fF.
+# 280 um of spine wire to its relay register, 48 fF at the 0.172 fF/um of M5
+# (Chixoy-HMB implementation plan, section Port budgets).
 if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 36 [all_outputs]
+set_load 48 [all_outputs]
 
 # Port budgets, the functional mode's, which the 10 ns shift cycle covers
 source /opt/signoff/sdc.tcl
@@ -49,9 +50,9 @@ set ring_reference [at_mean_arrival ring_clk]
 # spine relays, scan and core reset
 set core_inputs [get_ports {t2s_* core_rst_n scan_in*}]
 set core_outputs [get_ports {s2t_* scan_out*}]
-set_input_delay {*}$core_reference -max 250 $core_inputs
+set_input_delay {*}$core_reference -max 300 $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
-set_output_delay {*}$core_reference -max 150 $core_outputs
+set_output_delay {*}$core_reference -max 220 $core_outputs
 set_output_delay {*}$core_reference -min 10 $core_outputs
 
 # register ring

@@ -757,8 +757,8 @@ the 5% derates, on M5 at 19.3 ohm/um and 0.172 fF/um, with no repeater.
      - 291
      - 213
    * - budget in the slice SDC
-     - 250
-     - 150
+     - 300
+     - 220
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -770,26 +770,46 @@ the 5% derates, on M5 at 19.3 ohm/um and 0.172 fF/um, with no repeater.
      - output delay, min and max
    * - ``t2s_*``, ``s2t_*``, ``core_rst_n``, scan
      - ``core_clk``
-     - 0, 250 ps
-     - 10 ps, 150 ps
+     - 0, 300 ps
+     - 10 ps, 220 ps
    * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
      - ``ring_clk``
      - 0, 2.6 ns
      - 10 ps, 2.6 ns
 
-The budgets in the slice SDC were set for the 200 um run of the first
-floorplan (36 fF), and they are now 41 ps short on inputs and 63 ps short on
-outputs. The estimate ends with about 390 ps of transition, so a run this long
-wants a stronger driver or a repeater, either of which would shorten it.
-Placed and flat timing of the top therefore decide these paths, and the
-budgets are to be derived again from them before RTL freeze. The sixth
-placement in the run record "Top placement" met all of them.
+The budgets in the slice SDC were raised to the needed figures, rounded up. The
+estimate ends with about 390 ps of transition, so a run this long wants a
+stronger driver or a repeater, either of which would shorten it. The flat run
+checks the top's part of every boundary path against the slice SDC's budgets in
+each of the eight positions, setup at SS and hold at FF (make targets
+``own-flat-SS`` and ``own-flat-FF``). For an input the top's part is the
+arrival at the slice's first cells, and for an output it is what the path from
+the slice's driver to the capturing register needs. Both count from that
+slice's own mean clock arrival. Every clock arrival in this check is taken at
+its mean, midway between early and late, as the sign-off check takes the
+slice's reference, so OCV on the trees is left to the flat setup and hold
+checks.
+
+The first such check ran on the eleventh top build (the clean-checkout
+``make signoff`` of commit d1301bc), whose slice still had the old budgets.
+The top's part came out far beyond the estimate in every position, 444 to
+711 ps on inputs and 519 to 718 ps on outputs at SS. The worst input runs
+from a relay's snoop address register through an INVx1 and five placement
+buffers to ``u_slice_0/t2s_snp_addr[18]``, and the worst output from
+``s2t_dat_valid`` through the relay's select logic. The flat run closes
+because the slices' own port paths are short, so the slices now get less of
+the cycle than their SDC gives them. At FF three positions miss the 0 ps
+input minimum by up to 3.6 ps, where the relay registers are clocked about
+56 ps before the slice's mean, and the slices' input hold buffers cover it.
+Slice 7's ring ports join the die's ring pins directly, so their top part
+holds the die's own 2.5 ns ring budget and reads 3.1 ns against 2.6 ns. One
+set of budgets that holds in all eight positions needs either shorter runs
+at the top (relay registers and their drivers placed for the slice pins) or
+budgets near 720 ps with the slice's own port paths held to the rest.
 
 The slice SDC drives every input from one BUFx4 and loads every output with
-36 fF. The minimum delays hold the relay's clock to output at FF (about 26 ps)
-against the 28 ps tap margin, and the relay's 8 ps hold time. They have not
-yet been checked against flat timing at FF with 5% OCV on the non-common clock
-paths; that check comes with the clock trees.
+48 fF. The minimum delays hold the relay's clock to output at FF (about 26 ps)
+against the 28 ps tap margin, and the relay's 8 ps hold time.
 
 A ring hop between two stops is at most 364 um of wire (see Register ring).
 OpenSTA puts a BUFx4 driving that length of M5 at about 280 ps, so each side of

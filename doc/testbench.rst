@@ -51,7 +51,88 @@ Runs
      - responses of another generation, with wrong opcodes, for free or
        out-of-range entries, duplicates, and the counters past saturation
    * - ``latency``
-     - the two latency bounds to every slice, and DRS pairs into one slice
+     - the two latency bounds to every slice, the BISnp decision cycle, DRS
+       pairs into one slice, and then a mixed load of reads and writes
+
+Figures
+-------
+
+Two runs print ``FIGURE`` lines, which ``signoff`` reports with the prefix
+``bench_``. The measured values come from ``signoff run --only bench`` of
+``hmb_top`` on the RTL of commit ae38798.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - figure
+     - run
+     - bound
+     - measured
+   * - ``read_bytes_per_cycle``
+     - ``workload``
+     - at least 63 bytes per cycle
+     - 64.00
+   * - ``write_bytes_per_cycle``
+     - ``workload``
+     - at least 63 bytes per cycle
+     - 63.78
+   * - ``cycles``
+     - ``workload``
+     - none
+     - 5688
+   * - ``bisnp_decision_cycles``
+     - ``latency``
+     - at most 8 cycles
+     - 8
+   * - ``mixed_bytes_per_cycle``
+     - ``latency``
+     - none
+     - 18.19
+
+The workload run streams sequential lines at one request per cycle against a
+device that answers 250 cycles after it accepts each request, first reads and
+then writes. Each figure counts fabric responses over 2,048 cycles that begin
+512 cycles into the phase, once the pending tables have filled. The power
+analysis takes its activity from this run, so nothing else is added to it.
+
+BISnp decision
+~~~~~~~~~~~~~~
+
+A BISnp to a line with nothing pending must be decided in cycle 8 at the
+latest, counting the south port register as cycle 1, and its BIRsp is
+transferred on ``m2s_birsp`` one cycle later (Chixoy-HMB plan, section
+Latency, and Chixoy-HMB interface, section Latency and throughput). The
+decision register is inside the top, so the bench takes the cycle from the
+ports. With ``m2s_birsp_ready`` held high the output port register loads the
+BIRsp on the edge after the decision, so the decision cycle is the distance
+from the BISnp transfer to the BIRsp transfer, less one. The latency run sends
+one BISnp to an idle line of each slice, prints the worst decision cycle and
+fails if any is later than cycle 8.
+
+Mixed load
+~~~~~~~~~~
+
+The mixed load runs at the end of the latency run, because the bench already
+has the twelve runs that ``signoff`` allows. Reads and writes of whole lines
+alternate one to one, each kind over its own sequential lines, against the same
+250-cycle device. The read stream starts at a line that folds to slice 2 and
+the write stream at one that folds to slice 4, so every slice takes both kinds
+and a read and the write after it never go to one slice. The figure counts read
+responses and write completions together over the same window as the workload,
+so one request per cycle gives 64 bytes per cycle. The specification bounds
+only streams of one kind, so the run fails only when nothing completes in the
+window. It also prints the cycles of the window in which ``fab_req_ready`` was
+low with a request waiting.
+
+The bridge does not hold one request per cycle under this load. In the run
+above ``fab_req`` was held off in 1,464 of the 2,048 cycles. Traced inside the
+top, every one of those cycles is a write at the steer register waiting for the
+beat token, which write data and DRS data share on their way into the slices.
+The steer gives the token up whenever its head request is a read and the link
+ingress asks for it, so in a one-to-one mix the token changed hands 337 times
+in the window and was in transit through the relays, held by neither side, in
+1,009 cycles.
 
 Requests in chosen entries
 --------------------------

@@ -123,6 +123,15 @@ own-checks-faults:
 	! FLAT_CORNER=SS $(OWN_FLAT_ENV) TOP_SPEF=$(OWN_TOP_SIGNOFF)/parasitics/SS.spef SLICE_SPEF=$(OWN_FAULTS)/missing.spef \
 	  $(OWN_STA) scripts/flat_timing.tcl > $(OWN_FAULTS)/flat_missing.log 2>&1
 	grep -q 'FAIL flat timing: SLICE_SPEF .* is missing' $(OWN_FAULTS)/flat_missing.log
+	awk -f tests/cases/budget_faults.awk constraints/hmb_slice_func.sdc > $(OWN_FAULTS)/slice_budgets.sdc
+	! FLAT_CORNER=FF $(OWN_FLAT_ENV) TOP_SPEF=$(OWN_TOP_SIGNOFF)/parasitics/FF.spef SLICE_SPEF=$(OWN_SLICE_SIGNOFF)/parasitics/FF.spef \
+	  SLICE_SDC=$(OWN_FAULTS)/slice_budgets.sdc $(OWN_STA) scripts/flat_timing.tcl > $(OWN_FAULTS)/budgets.log 2>&1
+	test $$(grep -c "FAIL port budget FF: u_slice_[0-7] core_clk inputs, top's part .* (hold budget at least 1000.0 ps)" \
+	  $(OWN_FAULTS)/budgets.log) -eq 8
+	test $$(grep -c "FAIL port budget FF: u_slice_[0-7] core_clk outputs, top's part .* (hold budget at least 1000.0 ps)" \
+	  $(OWN_FAULTS)/budgets.log) -eq 8
+	grep -q 'FAIL port budget FF: u_slice_7 ring_clk outputs, no timed path across 0 pins' $(OWN_FAULTS)/budgets.log
+	rm -f $(OWN_FAULTS)/slice_budgets.sdc
 
 	awk -v fault=leaf -v pin=u_slice_3:core_clk -f tests/cases/spef_faults.awk $(OWN_TOP_SIGNOFF)/parasitics/SS.spef \
 	  > $(OWN_FAULTS)/top_SS.spef

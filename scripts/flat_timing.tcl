@@ -254,6 +254,9 @@ foreach clock {core_clk ring_clk} {
  [get_full_name $early_pin] to [get_full_name $late_pin] (limit [ps $max_skew] ps)"
 }
 
+# slice port budgets in each position, last because they change the derates
+source scripts/check_port_budgets.tcl
+
 puts ""
 foreach line $results {
   if {$estimate} {

@@ -12,14 +12,14 @@ name = "ring_*"
 input_ns = [0.0, 2.6]
 output_ns = [0.01, 2.6]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 36
+load_ff = 48
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
-output_ns = [0.01, 0.15]
+input_ns = [0.0, 0.30]
+output_ns = [0.01, 0.22]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 36
+load_ff = 48
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -2014,13 +2014,14 @@ module hmb_tb;
   endtask
 
   // ======================================================================
-  // unloaded latency to the nearest and farthest slices
+  // unloaded latency to the nearest and farthest slices, then a mixed load
 
   task automatic test_latency();
     int worst_read;
     int worst_snoop;
     int read;
     int latency;
+    int decision;
     u_device.latency_min = 20;
     u_device.latency_max = 20;
     model.snoop_immediate_slack = 9;
@@ -2041,15 +2042,18 @@ module hmb_tb;
         end
       end
     end
-    for (int index = 0; index < 8; index++) begin
-      int slice;
-      slice = (index < 4) ? index % 2 : 6 + index % 2;
-      void'(u_device.push_snoop(fresh_line(slice), 4'(index % 3), 0, 0));
+
+    // The output port register takes the BIRsp on the edge after the
+    // decision, so the decision cycle is one less than the distance between
+    // the two transfers.
+    for (int slice = 0; slice < 8; slice++) begin
+      void'(u_device.push_snoop(fresh_line(slice), 4'(slice % 3), 0, 0));
       drain(200);
       latency = u_device.last_birsp_cycle - u_device.last_snoop_cycle;
-      if (latency > 9) begin
-        bench_error($sformatf("BISnp of a line in slice %0d answered %0d cycles after it",
-                              slice, latency));
+      decision = latency - 1;
+      if (decision > 8) begin
+        bench_error($sformatf("BISnp of a line in slice %0d decided in cycle %0d, after cycle 8",
+                              slice, decision));
       end
       if (latency > worst_snoop) begin
         worst_snoop = latency;
@@ -2057,6 +2061,7 @@ module hmb_tb;
     end
     $display("worst fab_req to m2s_req: %0d cycles (bound 10)", worst_read);
     $display("worst s2m_bisnp to m2s_birsp: %0d cycles (bound 9)", worst_snoop);
+    $display("FIGURE bisnp_decision_cycles %0d", worst_snoop - 1);
 
     // Two DRS back to back into one slice, and nothing after them. The
     // device holds both reads' data until both are due, and then returns
@@ -2078,6 +2083,60 @@ module hmb_tb;
       end
       drain(200);
     end
+
+    mixed_load();
+  endtask
+
+  // Reads and writes alternate one to one, each kind streaming over its own
+  // sequential lines, so that every slice takes both. The read base folds to
+  // slice 2 and the write base to slice 4, so a read and the write after it
+  // never share a slice. The figure has no bound, because the throughput
+  // limit covers streams of one kind only.
+  task automatic mixed_load();
+    int window_start;
+    int window_end;
+    int count_start;
+    int count_end;
+    int line;
+    int stalls;
+    real figure;
+    u_device.latency_min = 250;
+    u_device.latency_max = 250;
+    window_start = cycle_now + 512;
+    window_end = window_start + 2048;
+    line = 0;
+    stalls = 0;
+    fork
+      begin
+        while (cycle_now < window_end) begin
+          while (u_fabric.waiting() >= 4) begin
+            @(posedge core_clk);
+          end
+          if (line % 2 == 0) begin
+            void'(read_line(46'h0000_0040_0000 + 46'(line / 2), 0));
+          end else begin
+            void'(write_line(46'h0000_0080_0000 + 46'(line / 2), '1, 0));
+          end
+          line++;
+        end
+      end
+      begin
+        wait_until_cycle(window_start);
+        count_start = u_fabric.read_responses + u_fabric.write_responses;
+        while (cycle_now < window_end) begin
+          @(posedge core_clk);
+          stalls += int'(fab_req_valid && !fab_req_ready);
+        end
+        count_end = u_fabric.read_responses + u_fabric.write_responses;
+      end
+    join
+    figure = 64.0 * real'(count_end - count_start) / 2048.0;
+    $display("mixed load: fab_req held off in %0d of 2048 cycles", stalls);
+    $display("FIGURE mixed_bytes_per_cycle %.2f", figure);
+    if (count_end == count_start) begin
+      bench_error("no request completed in the window of the mixed load");
+    end
+    drain(4000);
   endtask
 
   // ======================================================================

@@ -1,9 +1,6 @@
-# ECO round on a routed level: threshold swaps on extracted parasitics
-#
-# The detailed router cannot add a few nets to a routed level here: on this
-# database it routed every net again, from worse guides. So the ECO changes
-# only threshold flavours, whose cells have the same layout, and leaves every
-# wire in place.
+# ECO round on a routed level, on extracted parasitics: threshold swaps,
+# which keep every wire, and buffers where a swap cannot mend a slew miss.
+# A level with new cells is written for eco_route.tcl to route again.
 
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
@@ -28,6 +25,40 @@ report_stage 5_3_eco_before
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew misses over the limit itself get a buffer half-way between the
+# driver and the pin, ahead of the global router and the swaps below, since
+# a repair run once the router follows the swaps stopped on a swapped net
+# (RSZ-0074). On the seventh build the net into write-merge data macro 2's
+# mask pin wmask_in[24] routed to 287.5 ps, far over its global-route
+# estimate, and no swap of its driver mended it. A buffer takes the level
+# through a new detailed route below.
+sta::with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set relays 0
+set relayed {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input" || [dict exists $relayed $pin_name]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  puts "eco: [get_full_name $pin] over the slew limit, buffer at $location"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+    -buffer_name eco_slew_$relays -net_name eco_slew_net_$relays
+  dict set relayed $pin_name 1
+  incr relays
 }
 
 # The global router follows every change of a cell and crashes without its
@@ -150,48 +181,74 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Every change must keep the cell's layout, so that the routing stays valid.
+# Swaps keep the layout of a cell and its wires. New or resized cells are
+# legalized with every other cell locked, and the level is routed again.
 set changed 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    error "eco: new cell $name"
+    incr resized
+    continue
   }
   set old [[ord::get_db] findMaster [dict get $before $name]]
   set new [$inst getMaster]
   if {[$old getName] ne [$new getName]} {
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      error "eco: $name changed from [$old getName] to [$new getName]"
+      incr resized
+    } else {
+      incr changed
     }
-    incr changed
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
+if {[dict size $before] > [llength [$block getInsts]]} {
   error "eco: cells were removed"
 }
-puts "eco: $changed cells changed flavour"
+puts "eco: $changed cells changed flavour, $resized cells new or resized"
 
-# The repair's parasitic updates have removed the wires of every net on a
-# changed cell here. The swaps are therefore made again on a fresh copy of
-# the routed database, which keeps all its wires.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $input
-set routed_block [[$routed getChip] getBlock]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $before [$inst getName]]} {
-    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+if {$resized == 0} {
+  # The repair's parasitic updates have removed the wires of every net on a
+  # changed cell here. The swaps are therefore made again on a fresh copy of
+  # the routed database, which keeps all its wires.
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $input
+  set routed_block [[$routed getChip] getBlock]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before [$inst getName]]} {
+      [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+    }
   }
-}
-set unrouted 0
-foreach net [$routed_block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+  set unrouted 0
+  foreach net [$routed_block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
   }
+  if {$unrouted > 0} {
+    error "eco: $unrouted signal nets without wires"
+  }
+  odb::write_db $routed $build/5_3_eco.odb
+  report_stage 5_3_eco
+} else {
+  # legalize the new and resized cells only
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [[[ord::get_db] findMaster [dict get $before $name]] getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # eco_route.tcl routes the level again, in a session of its own.
+  global_route -end_incremental -allow_congestion
+  write_db $build/5_3_eco_placed.odb
 }
-if {$unrouted > 0} {
-  error "eco: $unrouted signal nets without wires"
-}
-odb::write_db $routed $build/5_3_eco.odb
-report_stage 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_3_eco_electrical.txt

@@ -1,5 +1,6 @@
 # Hand-off views of a routed level for one corner ($VIEW_CORNER), each corner
-# in a session of its own: Liberty and SPEF, and from the slow corner's
+# in a session of its own: Liberty, SPEF and register clock arrivals, and
+# from the slow corner's
 # session the LEF abstract and the netlist
 
 source flow/$::env(BLOCK)/setup.tcl
@@ -22,6 +23,32 @@ set name ${design}_[string tolower $corner]
 write_spef $output/$name.spef
 read_spef $output/$name.spef
 write_timing_model -library_name $name -cell_name $design $output/$name.lib
+
+# Register clock arrivals, for the parent's clock balance
+# The view's clock tree paths include the clock gates and the macros' taps,
+# so their mean lay 47.9 ps under the mean of the slice's flops on the
+# seventh build (207.9 against 255.8 ps at SS), and the top balanced its own
+# registers to the wrong figure. The arrivals are taken with a BUFx4 ahead
+# of each clock pin, like the level's own constraints.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+set summary [open $output/${name}_clock.txt w]
+foreach clock {core_clk ring_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in $macros || [string match ICG* $cell]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    error "views: no registers on $clock"
+  }
+  puts $summary [format "%s registers %d mean %.1f min %.1f max %.1f" $clock [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $summary
+puts [exec cat $output/${name}_clock.txt]
 
 if {$corner eq "SS"} {
   # Taps and fillers have no function and stay out of the netlist.

@@ -258,61 +258,53 @@ estimate_parasitics -placement
 # buffer of the ring_clk tree drove four slice pins over about 240 um of
 # wire, and the pins read 284.5 to 359.8 ps of slew at sign-off (slow
 # corner, routed) against 250 ps.
-set far_slew_limit 90
-set far_serial 0
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins u_slice_*/ring_clk]] {
-  if {[get_property $pin slew_max] <= $far_slew_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
+proc relay_far_pins {limit pins} {
+  set relays 0
+  foreach pin $pins {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getLocation] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    puts [format "clock: %s at %.1f ps of slew, buffer at %s" [get_full_name $pin] [get_property $pin slew_max] $location]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+      -buffer_name clock_relay_$::far_serial -net_name clock_relay_net_$::far_serial
+    [$iterm getNet] setSigType CLOCK
+    incr ::far_serial
+    incr relays
   }
-  lassign [$iterm getAvgXY] found x y
-  lassign [$driver getLocation] driver_x driver_y
-  set location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
-  puts [format "clock: %s at %.1f ps of slew, buffer at %s" [get_full_name $pin] [get_property $pin slew_max] $location]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
-    -buffer_name clock_relay_$far_serial -net_name clock_relay_net_$far_serial
-  [$iterm getNet] setSigType CLOCK
-  incr far_serial
+  if {$relays > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
-if {$far_serial > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-}
+
+set far_serial 0
+relay_far_pins 90 [concat [get_pins -hierarchical */CLK] [get_pins u_slice_*/ring_clk]]
 
 # Balance
 # The slices' registers see the H-tree down to the slice pin and then the
-# slice's own tree, whose latency comes from the slice's timing view (the
-# mean of its shortest and longest clock tree path). Each register tap,
-# each clock gate and the four leaves together are delayed by a chain of
-# buffers until the mean arrival at their registers meets the latest of
-# them. Each pass adds no more than the estimate says is missing, and
-# later passes correct the estimate, so that no group passes the latest.
-proc view_clock_latency {lib_file} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set latency {}
-  foreach kind {min max} {
-    set pattern [format {pin\("core_clk"\).*?timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "clock: no ${kind}_clock_tree_path on core_clk in $lib_file"
-    }
-    lappend latency $value
-  }
-  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
-}
+# slice's own tree, whose mean latency at its flops comes with the slice's
+# views. Each register tap, each clock gate and the four leaves together are
+# delayed by a chain of buffers until the mean arrival at their registers
+# meets the latest of them. Each pass adds no more than the estimate says is
+# missing, and later passes correct the estimate, so that no group passes
+# the latest.
 if {[info exists ::env(SLICE_CLOCK_LATENCY)]} {
   set slice_latency $::env(SLICE_CLOCK_LATENCY)
   puts "clock: slice latency $slice_latency ps, set for this run"
 } else {
-  set slice_latency [view_clock_latency $slice_lib(ss)]
-  puts "clock: slice latency $slice_latency ps from $slice_lib(ss)"
+  set summary_file $slice_views/hmb_slice_ss_clock.txt
+  set summary [open $summary_file]
+  set summary_text [read $summary]
+  close $summary
+  if {![regexp -line {^core_clk registers \d+ mean ([0-9.]+) } $summary_text -> slice_latency]} {
+    error "clock: no core_clk mean arrival in $summary_file"
+  }
+  puts "clock: slice latency $slice_latency ps, the mean of the slice's flops in $summary_file"
 }
 
 # registers below a clock net, through buffers and not through clock gates
@@ -422,26 +414,44 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-# Trim. The slices take whole stages on all four leaves, so the passes can
-# leave them up to one stage (about 36 ps) under the target: 23.9 ps on a
-# build with the output stages' select copies, whose first pass came out
-# 4.8 ps lower than the eleventh build's and so one stage shorter on the
-# leaves. When the slices are more than half a BUFx2 stage under the
-# target, one BUFx2 goes ahead of each leaf. A BUFx2 stage added 27.4 ps
-# there, so the slices end within about 14 ps of the target either way.
+# Trim. The passes add whole stages, so they can leave a group or the
+# slices up to one stage (about 35 ps) under the target. On the eleventh
+# build's placement the passes left the slices 23.9 ps under the target,
+# and on a trial with the slice flops' mean latency three clock gates 29 to
+# 34 ps under it, with the die's earliest registers behind them. Each group,
+# and the slices, more than half a BUFx2 stage under the target take one
+# BUFx2. A BUFx2 stage added 27.4 ps there.
 set trim_delay 27.4
+set delay_master BUFx2_ASAP7_75t_R
 set slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
-set target [tcl::mathfunc::max {*}[dict values [dict map {inst pins} $groups {mean_arrival $pins}]]]
+set means [dict map {inst pins} $groups {mean_arrival $pins}]
+set target [tcl::mathfunc::max $slice_mean {*}[dict values $means]]
+set trimmed {}
+dict for {inst mean} $means {
+  if {$target - $mean > $trim_delay / 2} {
+    add_delay $inst 1
+    lappend trimmed $inst
+  }
+}
 if {$target - $slice_mean > $trim_delay / 2} {
-  set delay_master BUFx2_ASAP7_75t_R
   foreach leaf $leaves {
     add_delay $leaf 1
   }
+  lappend trimmed slices
+}
+if {[llength $trimmed] > 0} {
   detailed_placement
   estimate_parasitics -placement
-  puts [format "clock: trim, target %.1f ps, slices %.1f ps before and %.1f ps after a BUFx2 on each leaf" $target \
-    $slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]]
 }
+puts [format "clock: trim, target %.1f ps, %d groups given a BUFx2, slices %.1f ps before and %.1f ps after" $target \
+  [llength $trimmed] $slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]]
+
+# The balance puts delay buffers ahead of clock gates, and on a trial one
+# such gate's clock pin read 97.0 ps of slew here. The eleventh build's ring
+# reset synchronizer, at 55.2 ps here on that trial, read 66.1 ps at sign-off
+# (typical corner, routed) against 60 ps. So after the balance every clock
+# register clock pin over 45 ps here gets a relay too.
+relay_far_pins 45 [get_pins -hierarchical */CLK]
 
 # Clock figures at the slow corner
 set report [open $build/reports/4_cts_clock.txt w]
@@ -465,6 +475,9 @@ puts $report [format "top registers: min %.1f ps, max %.1f ps" [tcl::mathfunc::m
 puts $report [format "insertion delay: top registers %.1f ps, slice registers about %.1f ps (pin and view)" \
   [tcl::mathfunc::max {*}$all_arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] + $slice_latency}]]
 puts $report [format "delay buffers: %d" $delay_buffers]
+foreach pin [get_pins u_slice_*/ring_clk] {
+  puts $report [format "%-20s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 close $report
 puts [exec cat $build/reports/4_cts_clock.txt]
 write_db $build/4_1_tree.odb

@@ -147,21 +147,28 @@ foreach {edge y patterns} [list \
 }
 
 # West: core_clk in the middle of the channel between rows 2 and 3, where the
-# H-tree trunk starts. The ring group lies north of it and the reset and scan
-# group south, each keeping four tracks clear of the clock.
+# H-tree trunk starts. The ring's inputs lie north of it, and the reset and
+# scan pins and then the ring's outputs south, each group keeping four
+# tracks clear of the clock. A west pin's wire runs east on M6 across the
+# west slice, where the stacks down to the slice's supply pins leave M6 pads.
+# Pins on a track that meets a pad had to jog at the die edge, and on the
+# twelfth trial the edge's first column of global-route cells overflowed
+# there (130 on M6 and M7, all 100 ring pins north of the clock). So the pins
+# keep clear of every M6 supply shape across the west slices.
 set west_pitch [track_pitch $west_pin_layer y]
 set west_offset [track_offset $west_pin_layer y]
 set west_step [expr {$west_pin_pitch_tracks * $west_pitch}]
 set west_pin_size [list $pin_length 0.032]
-set intervals [supply_intervals $west_pin_layer west $supply_reach [expr {$west_pitch + 0.016}]]
+set west_reach [expr {$slice_width + 2.0}]
+set intervals [supply_intervals $west_pin_layer west $west_reach [expr {$west_pitch + 0.016}]]
 set channel_middle [expr {$die_height - $band_height - 2 * $slice_height - 1.5 * $channel_height}]
 set clock_y [expr {round(($channel_middle - $west_offset) / $west_pitch) * $west_pitch + $west_offset}]
 if {[blocked $clock_y $intervals]} {
   error "core_clk pin at y $clock_y um lies on a supply shape"
 }
 place_pin -pin_name core_clk -layer $west_pin_layer -location [list 0 $clock_y] -pin_size $west_pin_size -force_to_die_boundary -placed_status
-set north_names [port_bits $block {ring_clk ring_rst_n ring_in_* ring_out_*}]
-set south_names [port_bits $block {core_rst_n scan_en scan_in scan_out}]
+set north_names [port_bits $block {ring_clk ring_rst_n ring_in_*}]
+set south_names [port_bits $block {core_rst_n scan_en scan_in scan_out ring_out_*}]
 set north_positions [pin_positions [llength $north_names] [expr {$clock_y + 4 * $west_pitch}] $west_step $intervals]
 set south_positions [pin_positions [llength $south_names] [expr {$clock_y - 4 * $west_pitch}] -$west_step $intervals]
 foreach name [concat $north_names $south_names] y [concat $north_positions $south_positions] {

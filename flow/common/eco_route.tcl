@@ -1,0 +1,58 @@
+# Detailed routing of a level that the ECO round gave new cells
+
+source flow/$::env(BLOCK)/setup.tcl
+set build $::env(BUILD_DIR)
+set corners {SS TT FF}
+set input $build/5_3_eco_placed.odb
+set clock_tree_built 1
+source flow/common/open.tcl
+source flow/common/reports.tcl
+source flow/common/clock_report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# The router does not add a few nets to a routed level: on the seventh
+# build, with only the changed nets cleared, it stood at 670,834 violations
+# a third of the way through its first pass. So every signal and clock wire
+# is removed, the guides of the ECO's incremental global route stay, and
+# the router starts afresh on them, as in the route stage.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets removed"
+
+# The router can stop on a pin without an access point (DRT-1231). The wires
+# of the nets it names are then removed, and it starts again, at most three
+# times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    break
+  }
+  puts "eco: detailed route attempt $attempt stopped: $message"
+  set pins [regexp -all -inline {[^\s(){}]+/[^\s(){}.]+} $message]
+  if {$attempt == 3 || ![string match *1231* $message] || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
+write_db $build/5_3_eco.odb
+
+# timing of the new route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_stage 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_3_eco_electrical.txt
