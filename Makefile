@@ -215,3 +215,4 @@ include flow/scan.mk
 include flow/ci.mk
 include flow/own.mk
 include flow/signoff.mk
+include flow/handoff.mk
