@@ -173,3 +173,26 @@ The twelfth top to global route
 
 The latest top registers (573.5 ps) are those that the second relay pass
 buffered after the balance.
+
+The twelfth top, route and ECO
+------------------------------
+
+The first detailed route of this top was killed at 19:28, 17 minutes in, by
+the kernel (``Error 137``): two scratch ECO sessions of the slice, whose
+``pkill`` had matched nothing because their build folder was set in the
+environment, still held 27 GB. Started again alone at 12 threads, the route
+ran passes 0 to 4 in 53 min 21 s (peak 33.4 GB) and left 13 violations
+(31,621; 6,238; 4,999; 209; 13), against 33 on the tenth build.
+
+The ECO stage on extracted parasitics at SS and FF:
+
+.. code-block:: text
+
+   ss setup wns -38.3 ps, hold wns -11.5 ps
+   ff setup wns 205.6 ps, hold wns -23.4 ps
+   slew and capacitance violators: 123
+   (repair)
+   ss setup wns 21.3 ps, hold wns 3.6 ps
+   ff setup wns 205.6 ps, hold wns 3.0 ps
+   slew and capacitance violators: 0
+   eco: 1212 cells new, resized or moved, 1142 more cells, 1111 nets cleared
