@@ -371,3 +371,21 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not read
      - this commit's RTL and flow on the seventh slice's views
+   * - `Slice, eighth build <closure_builds.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF PASS
+     - +11.7 (sign-off)
+     - 0.0 (flow)
+     - +12.9 at FF (sign-off)
+     - not read
+     - 0 (router, after the ECO's second route)
+     - 6,116.6 (sign-off)
+     - 1ccb55e
+   * - `Top, twelfth build, trials to global route <closure_builds.rst>`__
+     - west pins and slice latency; then the group trim and a ring_clk balance; 5_1_grt
+     - -12.7; -9.4 (flow, 5_1_grt)
+     - not read
+     - not read
+     - 0; 167 (5_1_grt)
+     - not run
+     - not read
+     - flow of 1ccb55e in parts, on the seventh slice's views
