@@ -196,3 +196,96 @@ The ECO stage on extracted parasitics at SS and FF:
    ff setup wns 205.6 ps, hold wns 3.0 ps
    slew and capacitance violators: 0
    eco: 1212 cells new, resized or moved, 1142 more cells, 1111 nets cleared
+
+The ECO's route started afresh on the repaired guides at 12 threads and ran
+passes 0 to 4 in 1 h 15 min (32,214; 6,131; 5,226; 228; 11), leaving 11
+violations, against 14 on the eleventh build: 6 end-of-line keep-outs, 1
+metal spacing and 4 shorts. Three shorts are between signal nets (M3 in
+relay 1-2, M2 in relay 3-4 and in the fabric egress) and one is between VSS
+and a signal net on M4 in relay 3-4, at (135.25, 340.46) um. The cause of
+the router's stop in its next pass was not looked into on this build.
+
+The twelfth top in sign-off
+---------------------------
+
+``signoff run signoff/hmb_top.toml --record`` whole at ``-j 12`` on the
+finished twelfth top, and the own checks on its netlists and parasitics.
+The sign-off's drc and ir had not finished when this record was written,
+and their results are not in it.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 821 s
+           fail slew/func/SS: 19 pins over; worst output59424/A 0.3476 ns (at most 0.25), output59416/A 0.3382 ns
+   OPEN  slack        23 of 30 items passed, 825 s
+           fail setup/func/SS: -0.006427 ns (at least 0), u_relay_rows_1_2/line_word_n[34]$_DFF_P_/QN to
+           u_link_egress/u_rwd_port.g_late.out_word_n[631]$_DFF_P_/D; 1 of 48191 endpoints miss
+           fail hold/func/FF: -0.019388 ns (at least 0), u_relay_rows_3_4/carried_data_n[199]$_DFF_P_/QN to
+           u_relay_rows_3_4/late_data[192]$_DFF_P_/SI; 4 of 48240 endpoints miss
+   OPEN  lvs          6 of 7 items passed, 961 s
+           fail shorts: 4 shorts: VSS to net56480, u_relay_rows_1_2/_09039_ to u_relay_rows_1_2/net57412, ...
+
+The slew pins are the inputs of the output buffers of ``ring_out_data``,
+which now leave the die south of ``core_clk``, farther from the ring stop.
+The ECO had left no pin over 200 ps on its repaired guides, and the new
+route made them slower again. The shift-mode hold miss of the eleventh
+build (-14.2 ps at the ring stop's request synchronizer) is gone. The hold
+misses are four scan hops in relay 3-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleventh top, seventh slice
+     - twelfth top, eighth slice
+   * - setup at SS (sign-off)
+     - -27.0 ps, 38 endpoints
+     - -6.4 ps, 1 endpoint
+   * - hold at FF (sign-off)
+     - -14.2 ps in shift mode, 1 endpoint
+     - -19.4 ps in both modes, 4 endpoints (scan hops)
+   * - slew pins at SS
+     - 19 (8 ``ring_clk`` slice pins, 11 data)
+     - 19 (``ring_out`` output buffers), worst 347.6 ps
+   * - router leftovers after the ECO
+     - 14, 4 signal shorts
+     - 11, 3 signal shorts and 1 VSS short
+   * - global-route overflow
+     - 179
+     - 0
+   * - flat setup, SS and FF
+     - -27.0, +178.5 ps
+     - -30.5, +197.6 ps
+   * - flat hold, SS and FF
+     - -3.0, +1.0 ps
+     - -21.9, -19.4 ps
+   * - ``core_clk`` skew, SS and FF
+     - 126.4, 110.2 ps
+     - 98.3, 91.5 ps (pass)
+   * - ``ring_clk`` skew, SS and FF
+     - 108.3, 30.9 ps
+     - 150.2, 75.8 ps
+   * - insertion delay, SS and FF
+     - 587.2, 399.2 ps
+     - 553.5, 378.6 ps
+   * - H-tree spread, SS and FF
+     - 15.6, 14.0 ps
+     - 15.2, 14.8 ps
+   * - hold buffers (own check)
+     - 6.98%
+     - 6.98%, 14,027 buffers
+   * - unknown control outputs after reset
+     - 0
+     - 0
+
+The ``core_clk`` skew and the insertion delay now meet their limits, with
+the slices 38 ps earlier at their pins. ``ring_clk`` skew got worse: its
+latest register is again the ring reset synchronizer's first stage, which
+the second relay pass buffered after the balance, and its earliest a ring
+stop register in slice 4. The per-position port budget check fails in all
+eight positions at SS (top's part 509 to 774 ps in, 474 to 659 ps out, slice
+7's ring ports 2.9 and 3.1 ns) and in three at FF (output hold 7.9 to 9.5 ps
+against 10 ps).
+
+.. image:: pictures/top_final_12.png
+   :width: 240
