@@ -210,8 +210,6 @@ The twelfth top in sign-off
 
 ``signoff run signoff/hmb_top.toml --record`` whole at ``-j 12`` on the
 finished twelfth top, and the own checks on its netlists and parasitics.
-The sign-off's drc and ir had not finished when this record was written,
-and their results are not in it.
 
 .. code-block:: text
 
@@ -224,6 +222,22 @@ and their results are not in it.
            u_relay_rows_3_4/late_data[192]$_DFF_P_/SI; 4 of 48240 endpoints miss
    OPEN  lvs          6 of 7 items passed, 961 s
            fail shorts: 4 shorts: VSS to net56480, u_relay_rows_1_2/_09039_ to u_relay_rows_1_2/net57412, ...
+   FAIL  clocks       16 of 17 items passed, 1968 s
+           fail pending/slew/*: nothing fails under the pending row hmb_top:clocks:slew/*: remove the row
+   FAIL  drc          3 of 5 items passed, 2050 s
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (135.25, 340.46) in hmb_top, (135.35, 340.46) in hmb_top
+           fail rule/M4.W.3: 281 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           at (54.68, 174.94) in hmb_top, (54.89, 174.94) in hmb_top, (55.18, 175.70) in hmb_top and 278 more
+   OPEN  ir           1 of 2 items passed, 2086 s
+           fail drop/VSS: 1.5001 % (at most 1.5), 10.5 mV at output59408 (0.621, 308.61)
+
+Every register clock pin is now under 60 ps of slew at TT, so the clocks
+check fails only on its stale pending row. The top's drop falls from 2.22%
+on both rails to at most 1.5% on VDD and 1.5001% on VSS, at an output buffer
+of the west pins, with the slices' 0.216 um pins. The drc check ran on 391
+of 1,953 windows. Its two M4 rules fail where the eleventh build's passed:
+the bend lies at the VSS short in relay 3-4, and the 281 width markers were
+not read further on this build; their first places lie over slice 4.
 
 The slew pins are the inputs of the output buffers of ``ring_out_data``,
 which now leave the die south of ``core_clk``, farther from the ring stop.
@@ -276,6 +290,12 @@ misses are four scan hops in relay 3-4.
      - 6.98%, 14,027 buffers
    * - unknown control outputs after reset
      - 0
+     - 0
+   * - top drop, VDD and VSS (sign-off)
+     - 2.22%, 2.22%
+     - at most 1.5% (pass), 1.5001%
+   * - clock pins over 60 ps at TT
+     - 2, up to 66.1 ps
      - 0
 
 The ``core_clk`` skew and the insertion delay now meet their limits, with
