@@ -293,7 +293,10 @@ misses are four scan hops in relay 3-4.
      - 0
    * - top drop, VDD and VSS (sign-off)
      - 2.22%, 2.22%
-     - at most 1.5% (pass), 1.5001%
+     - 1.15%, 1.5001%
+   * - drop of both levels, VDD and VSS (own check)
+     - 2.95%, 2.89%
+     - 1.74%, 1.95% (pass)
    * - clock pins over 60 ps at TT
      - 2, up to 66.1 ps
      - 0
@@ -309,3 +312,13 @@ against 10 ps).
 
 .. image:: pictures/top_final_12.png
    :width: 240
+
+The whole run ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hmb_top (not signed off): 22 passed; failed: drc, clocks; open: routing, ir, lvs,
+   slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clocks check fails only on its stale pending row, which is removed with
+this record; the drc failure has a pending row of its own now.
