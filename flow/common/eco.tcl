@@ -68,16 +68,47 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
-# Setup. The margin covers the drift from the flow's timing to sign-off's,
-# which read the scan_out ports about 10 ps later.
-repair_timing -setup -setup_margin 20 -sequence vt_swap
+# Setup. Each cell on a path under the margin takes the next faster
+# flavour, which keeps its footprint and its wires. repair_timing with only
+# threshold swaps allowed still upsized five cells on the eighth build, and
+# so forced a second detailed route of 85 min. The margin covers the drift
+# from the flow's timing to sign-off's, which read the scan_out ports about
+# 10 ps later.
+set setup_margin 20
+set flavour_next {R L L SL}
+for {set round 1} {$round <= 4} {incr round} {
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    lappend path_pins [[$path_end path] pins]
+  }
+  set chosen {}
+  foreach pins $path_pins {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+        lappend chosen [list $inst $stem[dict get $flavour_next $flavour]]
+      }
+    }
+  }
+  set chosen [lsort -unique $chosen]
+  foreach choice $chosen {
+    lassign $choice inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "eco: setup round $round, [llength $path_pins] paths under $setup_margin ps, [llength $chosen] cells swapped"
+  if {[llength $chosen] == 0} {
+    break
+  }
+}
 
 # Slew. The driver of each net over the limit takes the next faster flavour.
 # The limit is lowered by a tenth for these rounds, so that drivers near it
 # take a faster flavour too. On the seventh build this swapped six more
 # drivers; the one pin over the limit, at 287.5 ps after a route far longer
 # than its global route, stayed there, since its driver has no faster form.
-set flavour_next {R L L SL}
 set_max_transition 225 [current_design]
 for {set round 1} {$round <= 2} {incr round} {
   sta::with_output_to_variable slew_report {
