@@ -446,6 +446,90 @@ if {[llength $trimmed] > 0} {
 puts [format "clock: trim, target %.1f ps, %d groups given a BUFx2, slices %.1f ps before and %.1f ps after" $target \
   [llength $trimmed] $slice_mean [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]]
 
+
+# ring_clk balance
+# The slices' ring registers lie in a tight group about 60 ps behind their
+# ring_clk pins, while the top's ring registers hang off the tree builder's
+# tree and its relays. On the twelfth build the spread over all of them was
+# 150.2 ps at sign-off, from a ring register in slice 4 to the ring reset
+# synchronizer. The top's ring registers far from their buffers get their
+# relay first. Then each group, a slice pin or the top's registers on one
+# clock net, is delayed by BUFx4 and BUFx2 stages until its mean arrival
+# meets the latest group's.
+if {![regexp -line {^ring_clk registers \d+ mean ([0-9.]+) } $summary_text -> slice_ring_latency]} {
+  error "clock: no ring_clk mean arrival in $summary_file"
+}
+set ring_registers {}
+foreach pin [all_registers -clock ring_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "hmb_slice"} {
+    lappend ring_registers $pin
+  }
+}
+relay_far_pins 45 $ring_registers
+
+proc ring_groups {} {
+  set groups {}
+  foreach pin [get_pins u_slice_*/ring_clk] {
+    dict set groups [get_full_name $pin] [list $pin]
+  }
+  foreach pin $::ring_registers {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] $pin
+  }
+  return $groups
+}
+
+proc ring_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "hmb_slice"} {
+      set arrival [expr {$arrival + $::slice_ring_latency}]
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc ring_delay {pins master count} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+  for {set k 0} {$k < $count} {incr k} {
+    set name clock_ring_delay_[incr ::ring_delays]
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+}
+
+set ring_delays 0
+foreach {master stage} {BUFx4_ASAP7_75t_R 35.0 BUFx4_ASAP7_75t_R 35.0 BUFx2_ASAP7_75t_R 27.4} {
+  set ring_set [ring_groups]
+  set means [dict map {name pins} $ring_set {ring_mean $pins}]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set added 0
+  dict for {name mean} $means {
+    set count [expr {$master eq "BUFx2_ASAP7_75t_R" ? ($target - $mean > $stage / 2 ? 1 : 0) : int(floor(($target - $mean) / $stage))}]
+    if {$count > 0} {
+      ring_delay [dict get $ring_set $name] $master $count
+      incr added $count
+    }
+  }
+  puts [format "clock: ring balance, %d groups from %.1f to %.1f ps, %d %s added" [dict size $ring_set] $earliest $target $added $master]
+  if {$added > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+set means [dict map {name pins} [ring_groups] {ring_mean $pins}]
+puts [format "clock: ring groups after the balance from %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
 # The balance puts delay buffers ahead of clock gates, and on a trial one
 # such gate's clock pin read 97.0 ps of slew here. The eleventh build's ring
 # reset synchronizer, at 55.2 ps here on that trial, read 66.1 ps at sign-off
