@@ -96,7 +96,7 @@ echo "scan: $dut, chain lengths ${length[*]}"
 # take hours over, so it runs in Verilator with the slice compiled once
 # for its eight copies.
 start=$(date +%s)
-sources=(tb/scan/hmb_scan_tb.sv tb/scan/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv
+sources=(tb/scan/hmb_scan_tb.sv tb/scan/clock_gates.sv rtl/models/fakeregfile_64x64.sv
   "$out/cells.v" "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v" "${sources[@]}")
 if [[ $dut == hmb_slice ]]; then
   iverilog -g2012 -DSCAN_DUT=$dut -s hmb_scan_tb -o "$out/scan.vvp" "${sources[@]}" \
