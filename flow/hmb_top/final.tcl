@@ -1,7 +1,7 @@
 # hmb_top finish: fill, supply connections, final database, DEF and netlist
 source flow/hmb_top/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/5_3_eco.odb
+read_db $build/5_4_swap.odb
 
 filler_placement {DECAP* FILLER*}
 global_connect

@@ -31,7 +31,8 @@ TOP_GROUTE_KEY := $(call key,$(TOP_CTS_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top
 TOP_ROUTE_KEY := $(call key,$(TOP_GROUTE_KEY),$(TOP_SETUP) flow/hmb_top/route.tcl)
 TOP_ECO_KEY := $(call key,$(TOP_ROUTE_KEY),$(TOP_SETUP) $(TOP_SDC) flow/hmb_top/eco.tcl flow/common/reports.tcl)
 TOP_ECO_ROUTE_KEY := $(call key,$(TOP_ECO_KEY),$(TOP_SETUP) flow/hmb_top/eco_route.tcl)
-TOP_FINAL_KEY := $(call key,$(TOP_ECO_ROUTE_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
+TOP_SWAP_KEY := $(call key,$(TOP_ECO_ROUTE_KEY),$(TOP_SETUP) flow/hmb_top/eco_swap.tcl)
+TOP_FINAL_KEY := $(call key,$(TOP_SWAP_KEY),$(TOP_SETUP) flow/hmb_top/final.tcl $(wildcard $(TOP_SLICE_GDS)))
 
 # A stage whose result is gone runs again.
 $(if $(wildcard $(TOP)/1_synth.v),,$(shell rm -f $(TOP)/stamps/synth.*))
@@ -42,9 +43,10 @@ $(if $(wildcard $(TOP)/5_1_grt.odb),,$(shell rm -f $(TOP)/stamps/groute.*))
 $(if $(wildcard $(TOP)/5_route.odb),,$(shell rm -f $(TOP)/stamps/route.*))
 $(if $(wildcard $(TOP)/5_3_eco_placed.odb),,$(shell rm -f $(TOP)/stamps/eco.*))
 $(if $(wildcard $(TOP)/5_3_eco.odb),,$(shell rm -f $(TOP)/stamps/eco_route.*))
+$(if $(wildcard $(TOP)/5_4_swap.odb),,$(shell rm -f $(TOP)/stamps/swap.*))
 $(if $(wildcard $(TOP)/6_final.gds),,$(shell rm -f $(TOP)/stamps/final.*))
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-eco-route top-final top-early
+.PHONY: top top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-eco-route top-swap top-final top-early
 top: top-place
 top-synth: $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -54,6 +56,7 @@ top-groute: $(TOP)/stamps/groute.$(TOP_GROUTE_KEY)
 top-route: $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 top-eco: $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 top-eco-route: $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY)
+top-swap: $(TOP)/stamps/swap.$(TOP_SWAP_KEY)
 top-final: $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 # Yosys keeps merged Liberty in a cache under TMPDIR, keyed without the
@@ -109,10 +112,16 @@ $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY): $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 	$(TOP_LAYOUT_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/hmb_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/5_4_eco_route.log
 	touch $@
 
+# threshold swaps on the routed top, which keep every wire
+$(TOP)/stamps/swap.$(TOP_SWAP_KEY): $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY)
+	rm -f $(TOP)/stamps/swap.*
+	$(TOP_LAYOUT_ENV) CORNERS="ss ff" $(TOP_OPENROAD) flow/hmb_top/eco_swap.tcl 2>&1 | tee $(TOP)/logs/5_4_swap.log
+	touch $@
+
 # Fill and netlist, then the GDS with the cells' and the slices' layouts
 # merged in by the flow's own DEF to GDS script. KLayout finds the LEFs
 # through a copy of the platform's technology file with their full paths.
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/eco_route.$(TOP_ECO_ROUTE_KEY)
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): $(TOP)/stamps/swap.$(TOP_SWAP_KEY)
 	rm -f $(TOP)/stamps/final.*
 	$(TOP_LAYOUT_ENV) $(TOP_OPENROAD) flow/hmb_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(SLICE)/final/hmb_slice.lef),<lef-files>$(lef)</lef-files>)|' \

@@ -1,0 +1,134 @@
+# hmb_top ECO round after the ECO route: threshold swaps only, on extracted
+# parasitics at the slow and the fast corner ($CORNERS). A swap between the
+# R and L flavours keeps the cell's footprint, its pins and every wire, so
+# the routed top needs no further routing. On the twelfth build the ECO
+# route moved setup from +21.3 to -6.4 ps and hold at FF from +3.0 to
+# -19.4 ps against the ECO's estimate.
+source flow/hmb_top/setup.tcl
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+read_db $build/5_3_eco.odb
+set block [ord::get_db_block]
+
+source flow/hmb_top/libs.tcl
+set ::clock_tree_built 1
+# the ECO's constraints, with hold timed across the clocks as in shift mode
+read_sdc $build/5_3_eco.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_4_swap.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_4_swap.spef
+}
+
+proc swap_summary {stage} {
+  global build
+  set file [open $build/reports/${stage}_summary.txt w]
+  foreach corner $::corners {
+    puts $file [format "%s setup wns %.1f ps, hold wns %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  sta::with_output_to_variable slews {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  puts $file "slew and capacitance violators: [llength [regexp -all -inline {\(VIOLATED\)} $slews]]"
+  close $file
+  puts [exec cat $build/reports/${stage}_summary.txt]
+}
+swap_summary 5_4_swap_before
+
+# cells on a path, in signal order, that can take the other flavour
+proc path_cells {path_end from} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[regexp "^(.*_ASAP7_75t_)$from\$" [[$inst getMaster] getName] -> stem]} {
+      lappend cells [list $inst $pin $stem]
+    }
+  }
+  return $cells
+}
+
+proc swap {choices flavour} {
+  foreach choice [lsort -unique $choices] {
+    lassign $choice inst stem
+    $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
+  }
+  return [llength [lsort -unique $choices]]
+}
+
+# Setup: every R cell on a path under the margin takes the L flavour.
+set setup_margin 10
+for {set round 1} {$round <= 3} {incr round} {
+  set choices {}
+  set paths 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    incr paths
+    foreach cell [path_cells $path_end R] {
+      lassign $cell inst pin stem
+      lappend choices [list $inst $stem]
+    }
+  }
+  set swapped [swap $choices L]
+  puts "eco swap: setup round $round, $paths paths under $setup_margin ps, $swapped cells to L"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# Hold: on each path under the margin, the first L cell whose output keeps
+# 40 ps of setup slack takes the R flavour.
+set hold_margin 2
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    lappend candidates [path_cells $path_end L]
+  }
+  set choices {}
+  foreach cells $candidates {
+    foreach cell $cells {
+      lassign $cell inst pin stem
+      if {[get_property $pin slack_max] >= 40} {
+        lappend choices [list $inst $stem]
+        break
+      }
+    }
+  }
+  set swapped [swap $choices R]
+  puts "eco swap: hold round $round, [llength $candidates] paths under $hold_margin ps, $swapped cells to R"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# Slew: the R driver of each net over nine tenths of the limit takes the L
+# flavour.
+set_max_transition 225 [current_design]
+sta::with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set_max_transition 250 [current_design]
+set choices {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+      lappend choices [list $inst $stem]
+    }
+  }
+}
+puts "eco swap: slew, [swap $choices L] drivers to L"
+
+swap_summary 5_4_swap_after
+write_db $build/5_4_swap.odb
