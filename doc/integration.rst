@@ -738,10 +738,10 @@ and leave the clone without a tree.
      - BUFx16f_ASAP7_75t_L
      - row branches
      - x 154.008, y 457.245, 456.975, 169.155, 168.885
-   * - ``clock_leaf_1`` to ``_4``
-     - BUFx16f_ASAP7_75t_L
-     - two slice pins each
-     - x 154.008, y 529.065, 385.155, 240.975, 97.065
+   * - ``clock_leaf_1w`` to ``_4e``
+     - BUFx4f_ASAP7_75t_L
+     - one slice pin each
+     - 3 um inside the spine from the slice's pin
    * - ``clock_tap_1`` to ``_4``
      - BUFx12f_ASAP7_75t_L
      - the row's registers
@@ -759,9 +759,14 @@ slices' ``ring_clk`` pins to that. The balance then adds chains of BUFx4
 ahead of each register tap, each clock gate and all four leaves, in up to
 six passes, until the mean arrival of every group meets the latest one. The
 slices' group is the mean arrival at their pins plus the slice's own
-latency. All four leaves always get the same chain, so the balance cannot
+latency. All eight leaves always get the same chain, so the balance cannot
 correct a difference between slices, and the eight pins stay equal only as
-far as the floorplan is symmetric. Commit 4bc339e adds one BUFx2 ahead of
+far as the floorplan and the routes are symmetric. Until the thirteenth
+build one leaf at the spine centre drove both slices of a row, and the
+router put its west half on M4 and its east half on M2, which made the east
+pins 7.6 to 9.0 ps later (run record "Ninth slice and thirteenth top").
+Each slice now has its own leaf beside its pin, so that both 50 um legs
+belong to the row net, which routes on M6. Commit 4bc339e adds one BUFx2 ahead of
 each leaf when the slices end the passes more than half a BUFx2 stage (13.7
 ps) under the target.
 

@@ -1381,7 +1381,7 @@ same length.
 All tree buffers are LVT, which takes about a tenth off their delay, and are
 placed by script on the spine's centre line: a BUFx24 root at the west pin, a
 BUFx24 for each branch at the spine centre and a BUFx16f at each half point.
-Each row point has a BUFx16f leaf for the row's two slice pins, a BUFx12f tap
+Each row point drives a BUFx4f leaf beside each of its two slice pins, a BUFx12f tap
 for the row's registers and a BUFx12f tap for its clock gates. The H-tree nets
 get double width and spacing. Registers and clock gates belong to the row
 point whose zone holds them, which reaches halfway to the neighbouring row

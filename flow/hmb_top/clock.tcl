@@ -128,12 +128,20 @@ foreach iterm [$clock_net getITerms] {
     [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y]]
 }
 
-# Each row point drives the leaf to its two slices, the tap of the row's
+# Each row point drives a leaf for each of its two slices, the tap of the row's
 # registers and the tap of the row's clock gates. A clock gate hangs right
 # below the row point rather than among the registers, because the tree
 # behind it adds its own latency. Clock gates and registers are taken by
 # zone, which reaches halfway to the neighbouring row points, and rows 1
 # and 4 take the bands.
+#
+# A leaf sits beside its slice's pin, so that the row point's wire carries
+# the way to both slices. With one leaf for the row at the spine's centre,
+# the global router put the west half of its net on M4 and the east half on
+# M2 in every row of the thirteenth build, and on the twelfth the east
+# slices' pins came 7.6 to 9.0 ps later than the west ones at sign-off.
+set leaf_offset [expr {round(3.0 * $dbu)}]
+set leaf_master BUFx4f_ASAP7_75t_L
 set root [tree_buffer clock_root $trunk_master [expr {round(2.0 * $dbu)}] $trunk_y]
 [$root findITerm A] connect $clock_net
 set zone_bottoms [list [lindex $half_y 0] $trunk_y [lindex $half_y 1] [[$block getDieArea] yMin]]
@@ -171,11 +179,21 @@ foreach side {north south} half $half_y first_row {0 2} {
     set row_buffer [tree_buffer clock_row_$number $row_master $centre_x $half]
     lappend row_buffers $row_buffer
     lappend rows $row_buffer
-    set leaf [tree_buffer clock_leaf_$number $row_master $centre_x $y]
     set tap [tree_buffer clock_tap_$number $tap_master $centre_x $y]
-    lappend leaves $leaf
     lappend taps $tap
-    set row_loads [list [$leaf findITerm A] [$tap findITerm A]]
+    set row_loads [list [$tap findITerm A]]
+    foreach entry [lrange $slice_pins [expr {2 * $row}] [expr {2 * $row + 1}]] {
+      set pin [lindex $entry 0]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      if {$pin_x < $centre_x} {
+        set leaf [tree_buffer clock_leaf_${number}w $leaf_master [expr {$pin_x + $leaf_offset}] $y]
+      } else {
+        set leaf [tree_buffer clock_leaf_${number}e $leaf_master [expr {$pin_x - $leaf_offset}] $y]
+      }
+      tree_net [string range [$leaf getName] 0 end-7] $leaf [list $pin]
+      lappend leaves $leaf
+      lappend row_loads [$leaf findITerm A]
+    }
     if {[llength [lindex $gate_loads $row]] > 0} {
       set gate_tap [tree_buffer clock_gate_tap_$number $tap_master $centre_x $y]
       lappend gate_taps $gate_tap
@@ -183,7 +201,6 @@ foreach side {north south} half $half_y first_row {0 2} {
       tree_net clock_gates_$number $gate_tap [lindex $gate_loads $row]
     }
     tree_net clock_row_$number $row_buffer $row_loads
-    tree_net clock_leaf_$number $leaf [lmap entry [lrange $slice_pins [expr {2 * $row}] [expr {2 * $row + 1}]] {lindex $entry 0}]
     tree_net clock_tap_$number $tap [lindex $register_loads $row]
     puts [format "clock: row %d, %d registers and %d clock gates" $number \
       [llength [lindex $register_loads $row]] [llength [lindex $gate_loads $row]]]
@@ -192,7 +209,7 @@ foreach side {north south} half $half_y first_row {0 2} {
 }
 tree_net clock_trunk $root [lmap buffer $branches {$buffer findITerm A}]
 set htree_nets [concat clock_trunk clock_branch_north clock_branch_south \
-  [lmap n {1 2 3 4} {set n clock_row_$n}] [lmap n {1 2 3 4} {set n clock_leaf_$n}]]
+  [lmap n {1 2 3 4} {set n clock_row_$n}] [lmap leaf $leaves {string range [$leaf getName] 0 end-7}]]
 if {[llength [$clock_net getITerms]] != 1} {
   error "clock: core_clk still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the root"
 }
@@ -393,7 +410,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   foreach leaf $leaves {
     add_delay $leaf $count
   }
-  incr added [expr {4 * max(0, $count)}]
+  incr added [expr {[llength $leaves] * max(0, $count)}]
   puts [format "clock: pass %d, target %.1f ps, slices %.1f ps, %d buffers added" $pass $target $slice_mean $added]
   if {$added == 0} {
     break

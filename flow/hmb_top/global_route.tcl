@@ -23,7 +23,7 @@ source flow/common/reports.tcl
 # router drops the rule from about 50 nets at a time and routes again, and
 # with the tree builder's rules on some 500 nets that took over 80 minutes.
 foreach net [$block getNets] {
-  if {![regexp {^clock_(trunk|branch_[a-z]+|row_[0-9]|leaf_[0-9])$} [$net getName]]} {
+  if {![regexp {^clock_(trunk|branch_[a-z]+|row_[0-9]|leaf_[0-9][ew])$} [$net getName]]} {
     if {[$net getSigType] eq "CLOCK"} {
       $net setSigType SIGNAL
     }
