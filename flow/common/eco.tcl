@@ -68,6 +68,22 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
+# The pins of a path's data part, from the endpoint back to the startpoint,
+# out of a list that starts with the startpoint and then holds the path's
+# pins from the endpoint back. The pins beyond the startpoint belong to the
+# launching clock tree, whose buffers keep their flavour.
+proc data_pins {pins} {
+  set start [lindex $pins 0]
+  set data {}
+  foreach pin [lrange $pins 1 end] {
+    lappend data $pin
+    if {$pin eq $start} {
+      break
+    }
+  }
+  return $data
+}
+
 # Setup. Each cell on a path under the margin takes the next faster
 # flavour, which keeps its footprint and its wires. repair_timing with only
 # threshold swaps allowed still upsized five cells on the eighth build, and
@@ -79,11 +95,11 @@ set flavour_next {R L L SL}
 for {set round 1} {$round <= 4} {incr round} {
   set path_pins {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
-    lappend path_pins [[$path_end path] pins]
+    lappend path_pins [list [get_property $path_end startpoint] {*}[[$path_end path] pins]]
   }
   set chosen {}
   foreach pins $path_pins {
-    foreach pin $pins {
+    foreach pin [data_pins $pins] {
       if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
         continue
       }
@@ -183,11 +199,11 @@ for {set round 1} {$round <= 3} {incr round} {
   # search, which frees them.
   set path_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-    lappend path_pins [[$path_end path] pins]
+    lappend path_pins [list [get_property $path_end startpoint] {*}[[$path_end path] pins]]
   }
   set chosen {}
   foreach pins $path_pins {
-    foreach pin $pins {
+    foreach pin [data_pins $pins] {
       if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
         continue
       }

@@ -42,16 +42,21 @@ proc swap_summary {stage} {
 }
 swap_summary 5_4_swap_before
 
-# cells on a path, in signal order, that can take the other flavour
+# Cells of a path's data part that can take the other flavour, from the
+# endpoint back. The path's pins run on through the launching clock tree,
+# whose buffers must keep their flavour, so the walk ends at the startpoint.
 proc path_cells {path_end from} {
   set cells {}
+  set start [get_property $path_end startpoint]
   foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
-      continue
+    if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[regexp "^(.*_ASAP7_75t_)$from\$" [[$inst getMaster] getName] -> stem]} {
+        lappend cells [list $inst $pin $stem]
+      }
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[regexp "^(.*_ASAP7_75t_)$from\$" [[$inst getMaster] getName] -> stem]} {
-      lappend cells [list $inst $pin $stem]
+    if {$pin eq $start} {
+      break
     }
   }
   return $cells
@@ -84,8 +89,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Hold: on each path under the margin, the first L cell whose output keeps
-# 40 ps of setup slack takes the R flavour.
+# Hold: on each path under the margin, the L cell nearest the endpoint whose
+# output keeps 40 ps of setup slack takes the R flavour.
 set hold_margin 2
 for {set round 1} {$round <= 3} {incr round} {
   set candidates {}
