@@ -66,9 +66,11 @@ proc swap {choices flavour} {
   foreach choice [lsort -unique $choices] {
     lassign $choice inst stem
     $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
+    dict set ::swapped [$inst getName] $stem$flavour
   }
   return [llength [lsort -unique $choices]]
 }
+set swapped {}
 
 # Setup: every R cell on a path under the margin takes the L flavour.
 set setup_margin 10
@@ -136,4 +138,17 @@ foreach line [split $slew_report "\n"] {
 puts "eco swap: slew, [swap $choices L] drivers to L"
 
 swap_summary 5_4_swap_after
-write_db $build/5_4_swap.odb
+
+# Extraction re-encodes every wire of the database it reads. On the
+# thirteenth build this database, written after it, carried 50,468 V1
+# enclosure and some 9,000 corner spacing markers into sign-off, and 29 of
+# its shapes did not reach the GDS. The swaps are therefore made again on a
+# fresh copy of the routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_3_eco.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swapped {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+puts "eco swap: [dict size $swapped] cells swapped in the routed database"
+odb::write_db $routed $build/5_4_swap.odb
