@@ -389,3 +389,30 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not read
      - flow of 1ccb55e in parts, on the seventh slice's views
+   * - `Slice, ninth build <closure_builds_13.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF PASS, no second route
+     - +20.4 (sign-off)
+     - 0.0 (flow)
+     - +8.4 at FF (sign-off)
+     - not read
+     - 0 (router)
+     - 6,116.5 (sign-off)
+     - e880b54
+   * - `Top, thirteenth build <closure_builds_13.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (ir row, lvs, clocks; routing, drc, slack, electrical open)
+     - -11.8 (sign-off)
+     - -11.8 (sign-off)
+     - -13.5 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 1 (router); 7 rules (sign-off, 391 windows)
+     - 14,645.7 (own check)
+     - 344f593 on the ninth slice
+   * - `Top, thirteenth build, clock trials to global route <closure_builds_13.rst>`__
+     - a leaf per slice (BUFx16f, then with the relay pass ahead of the balance, then BUFx4f); 5_1_grt
+     - -3.4; not read; -4.5 (flow, 5_1_grt)
+     - not read
+     - not read
+     - 0 (5_1_grt)
+     - not run
+     - not read
+     - fcda42b in parts, on the ninth slice's views
