@@ -66,11 +66,11 @@ proc swap {choices flavour} {
   foreach choice [lsort -unique $choices] {
     lassign $choice inst stem
     $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
-    dict set ::swapped [$inst getName] $stem$flavour
+    dict set ::swap_masters [$inst getName] $stem$flavour
   }
   return [llength [lsort -unique $choices]]
 }
-set swapped {}
+set swap_masters {}
 
 # Setup: every R cell on a path under the margin takes the L flavour.
 set setup_margin 10
@@ -147,8 +147,8 @@ swap_summary 5_4_swap_after
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $build/5_3_eco.odb
 set routed_block [[$routed getChip] getBlock]
-dict for {name master} $swapped {
+dict for {name master} $swap_masters {
   [$routed_block findInst $name] swapMaster [$routed findMaster $master]
 }
-puts "eco swap: [dict size $swapped] cells swapped in the routed database"
+puts "eco swap: [dict size $swap_masters] cells swapped in the routed database"
 odb::write_db $routed $build/5_4_swap.odb
