@@ -427,3 +427,53 @@ before it was stopped; the slice's sign-off and this record's figures are
 from the first ECO, whose result differed in 6 of 1,233 swaps), the flat
 analyses per corner for the hand-off, and ``make signoff`` from a clean
 checkout.
+
+The swap stage again, on a fresh copy
+-------------------------------------
+
+With commits 189e15f and e896f04 the swap stage ran again on the thirteenth
+top's ECO-routed database, by hand (``flow/hmb_top/eco_swap.tcl``, then
+``final.tcl`` and the GDS as ``flow/hmb_top/top.mk`` runs them), on the
+slice views that the interrupted ``make scan-top`` had written again. It
+now keeps to the data paths, and so makes 17 swaps instead of 42, none of
+them a clock buffer; no hold path had an L cell left to slow. Its database
+has the same wire as the ECO route on all 90,265 routed nets.
+
+.. code-block:: text
+
+   eco swap: setup round 1, 2 paths under 10 ps, 9 cells to L
+   eco swap: hold round 1, 9 paths under 2 ps, 0 cells to R
+   eco swap: slew, 8 drivers to L
+   ss setup wns 6.4 ps, hold wns -19.5 ps
+   ff setup wns 210.3 ps, hold wns -20.0 ps
+   eco swap: 17 cells swapped in the routed database
+
+``signoff run signoff/hmb_top.toml --only routing,drc,lvs,slack,electrical,clocks``
+on it, with its own output folder:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 8 items passed, 681 s
+           fail pending/gds/*: nothing fails under the pending row hmb_top:lvs:gds/*: remove the row
+           fail shorts: 1 shorts: VDD to u_relay_rows_1_2/net57592
+   OPEN  slack        23 of 30 items passed, 684 s
+           fail setup/func/SS: -0.00938 ns (at least 0), m2s_birsp_ready to u_bisnp/u_port.g_near.u_skid_gate.u_icg/ENA
+           fail hold/func/FF: -0.020013 ns (at least 0), u_relay_rows_3_4/response_select[1]$_SDFF_PN0_/QN to
+           u_relay_rows_3_4/slot[3].answer_high[186]$_DFF_P_/SI; 5 of 48241 endpoints miss
+   OPEN  drc          3 of 4 items passed, 1938 s
+           fail rule/M4.W.3: 281 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           at (54.68, 174.94) in hmb_top, ...
+   OPEN  clocks       15 of 16 items passed, 2125 s
+           fail port_skew/func/SS/core_clk: 0.050908 ns (at most 0.05), u_link_egress/u_rwd_port.g_late.out_word_n[439]
+           at 0.4206, mean 0.4715; 24 of 2508 port registers over
+   OPEN  routing      3 of 5 items passed, 2612 s
+           fail rules/Short/M3: 1 : VDD and u_relay_rows_1_2/net57592 at 135.448 370.440 um
+   SIGNOFF FAIL hmb_top (not signed off): 0 passed; failed: lvs; open: routing, drc, slack, clocks,
+   electrical; not run: lock, design, bench, ...
+
+The GDS now holds every shape of the database, and the drc check is back to
+the one rule of the twelfth build, M4.W.3, whose first places lie inside
+slice 4's outline. The port register skew falls from 68.7 to 50.9 ps
+without the clock buffer swaps. Hold at FF is back at -20.0 ps on the
+relay 3-4 scan hops, which the first swap run had eased only by slowing
+clock buffers. The own checks were not run again on this database.

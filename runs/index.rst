@@ -416,3 +416,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - not read
      - fcda42b in parts, on the ninth slice's views
+   * - `Top, thirteenth build, swap stage again <closure_builds_13.rst>`__
+     - swap stage of e896f04 by hand, 6_final, GDS; sign-off routing, drc, lvs, slack, electrical, clocks
+     - -9.4 (sign-off)
+     - -9.4 (sign-off)
+     - -20.0 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 1 (router and sign-off); M4.W.3 only (sign-off, 391 windows)
+     - not read
+     - e896f04 on the thirteenth top's ECO route
