@@ -91,7 +91,7 @@ OWN_FAULTS := $(OWN)/faults
 
 own-checks-faults:
 	mkdir -p $(OWN_FAULTS)
-	for fault in hold vt utilization; do \
+	for fault in hold hold_eco vt utilization; do \
 	  CHECK_DB=$(OWN_SLICE_DB) FAULT=$$fault FAULT_DB=$(OWN_FAULTS)/$$fault.odb $(OWN_OPENROAD) tests/cases/own_checks_faults.tcl \
 	    > $(OWN_FAULTS)/make_$$fault.log 2>&1 || exit 1; \
 	done
@@ -99,6 +99,8 @@ own-checks-faults:
 	  > $(OWN_FAULTS)/make_channels.log 2>&1
 	! CHECK_DB=$(OWN_FAULTS)/hold.odb $(OWN_OPENROAD) scripts/check_hold_buffers.tcl > $(OWN_FAULTS)/hold.log 2>&1
 	grep -q 'FAIL hold buffers hmb_slice: .* limit under 8%' $(OWN_FAULTS)/hold.log
+	! CHECK_DB=$(OWN_FAULTS)/hold_eco.odb $(OWN_OPENROAD) scripts/check_hold_buffers.tcl > $(OWN_FAULTS)/hold_eco.log 2>&1
+	grep -q 'FAIL hold buffers hmb_slice: .* buffers, [1-9][0-9]* of them from the ECO, .* limit under 8%' $(OWN_FAULTS)/hold_eco.log
 	! CHECK_DB=$(OWN_FAULTS)/vt.odb $(OWN_OPENROAD) scripts/check_vt_mix.tcl > $(OWN_FAULTS)/vt.log 2>&1
 	grep -q 'FAIL vt mix hmb_slice: SLVT .* limit 25%' $(OWN_FAULTS)/vt.log
 	! CHECK_DB=$(OWN_FAULTS)/utilization.odb $(OWN_OPENROAD) scripts/check_slice_utilization.tcl > $(OWN_FAULTS)/utilization.log 2>&1

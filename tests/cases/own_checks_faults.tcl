@@ -1,6 +1,7 @@
 # Breaks a level's database ($CHECK_DB) in one way ($FAULT) that an own
 # sign-off script must report, and writes it to $FAULT_DB:
 #   hold         cells worth 10% of the cell area renamed as hold buffers
+#   hold_eco     the same, under the names that the top's ECO gives them
 #   vt           every logic cell swapped to its SLVT twin
 #   utilization  three more register-file macros in the slice
 #   channels     u_slice_0 moved 5 um north, away from the slice below it
@@ -22,7 +23,7 @@ proc logic_cells {block} {
 }
 
 switch $::env(FAULT) {
-  hold {
+  hold - hold_eco {
     set total 0
     set cells [logic_cells $block]
     foreach inst $cells {
@@ -36,13 +37,14 @@ switch $::env(FAULT) {
         break
       }
       set master [$inst getMaster]
-      if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+      if {[regexp {(^|/)(hold|eco_hold_)\d+$} [$inst getName]]} {
         continue
       }
-      while {[$block findInst hold[expr {900000 + $index}]] ne "NULL"} {
+      set prefix [expr {$::env(FAULT) eq "hold" ? "hold" : "eco_hold_"}]
+      while {[$block findInst $prefix[expr {900000 + $index}]] ne "NULL"} {
         incr index
       }
-      $inst rename hold[expr {900000 + $index}]
+      $inst rename $prefix[expr {900000 + $index}]
       incr index
       incr renamed [expr {[$master getWidth] * [$master getHeight]}]
     }
