@@ -52,7 +52,8 @@ Runs
        out-of-range entries, duplicates, and the counters past saturation
    * - ``latency``
      - the two latency bounds to every slice, the BISnp decision cycle, DRS
-       pairs into one slice, and then a mixed load of reads and writes
+       pairs into one slice, and then mixed loads of reads and writes over
+       all slices and over one slice
 
 Figures
 -------
@@ -88,7 +89,7 @@ Two runs print ``FIGURE`` lines, which ``signoff`` reports with the prefix
    * - ``mixed_bytes_per_cycle``
      - ``latency``
      - none
-     - 18.19
+     - 12.80
 
 The workload run streams sequential lines at one request per cycle against a
 device that answers 250 cycles after it accepts each request, first reads and
@@ -115,24 +116,79 @@ Mixed load
 
 The mixed load runs at the end of the latency run, because the bench already
 has the twelve runs that ``signoff`` allows. Reads and writes of whole lines
-alternate one to one, each kind over its own sequential lines, against the same
-250-cycle device. The read stream starts at a line that folds to slice 2 and
-the write stream at one that folds to slice 4, so every slice takes both kinds
-and a read and the write after it never go to one slice. The figure counts read
-responses and write completions together over the same window as the workload,
-so one request per cycle gives 64 bytes per cycle. The specification bounds
-only streams of one kind, so the run fails only when nothing completes in the
-window. It also prints the cycles of the window in which ``fab_req_ready`` was
-low with a request waiting.
+alternate one to one, each kind over its own sequential lines, against the
+250-cycle device with every ready held high. The read stream starts at a line
+that folds to slice 2 and the write stream at one that folds to slice 4, so
+every slice takes both kinds and a read and the write after it never go to one
+slice. The load runs for 16,384 cycles, and the figure counts read responses
+and write completions together over its last 4,096 (cycles 12,288 to 16,384 of
+the load), so one request per cycle gives 64 bytes per cycle. The run prints
+the rate of every 1,024-cycle window, so the settling can be read from the log,
+and the counted cycles in which ``fab_req_ready`` was low with a request
+waiting. The specification bounds only streams of one kind, so the run fails
+only when nothing completes in the counted cycles.
 
-The bridge does not hold one request per cycle under this load. In the run
-above ``fab_req`` was held off in 1,464 of the 2,048 cycles. Traced inside the
-top, every one of those cycles is a write at the steer register waiting for the
-beat token, which write data and DRS data share on their way into the slices.
-The steer gives the token up whenever its head request is a read and the link
-ingress asks for it, so in a one-to-one mix the token changed hands 337 times
-in the window and was in transit through the relays, held by neither side, in
-1,009 cycles.
+The rate takes about 11,000 cycles to settle. In the run above the windows
+read 27.38, 16.94, 16.44 and 14.94 bytes per cycle over the first 4,096
+cycles, 13.44 to 14.38 up to cycle 11,264, and 12.75 to 12.88 from there on.
+The load then runs once more with both streams kept to lines of slice 2, each
+kind on its own lines. This one-slice load runs for 6,144 cycles and prints
+its rate over the last 4,096, which was 8.56 bytes per cycle. Here the pending
+entries are the limit. Slice 2 has 35.9 of its 36 entries in use on average,
+and an entry lives about 270 cycles against the 250-cycle device.
+
+Over all slices the bridge does not hold one request per cycle. Traced inside
+the top, every cycle in which ``fab_req`` is held off is a write in the steer
+register waiting for the beat token, which write data and DRS data share on
+their way into the slices. Once the load has settled, each visit of the token
+carries exactly one line. The steer gives the token up in the cycle after it
+launches its write, because the read behind the write is then at its head and
+the link ingress is asking. The link ingress gives it up in the cycle after it
+launches its DRS, because its route register is then empty. ``s2m_drs_ready``
+stays low while the route register waits for the token, so the port register
+behind it does not fill. A round trip takes 10 cycles, two with each holder
+and three through the relays each way, and carries one write and one read
+response, which gives 12.8 bytes per cycle. Nothing else runs short, as the
+counts over the counted cycles of the run above show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - count, cycles 12,288 to 16,384 of the load
+     - value
+   * - cycles with ``fab_req`` held off
+     - 3,276 of 4,096
+   * - cycles with the token at the steer, at the link ingress and in the
+       relays
+     - 820, 819 and 2,457
+   * - token round trips
+     - 410
+   * - visits to the steer and writes launched in them
+     - 409 and 409
+   * - visits to the link ingress and DRS launched in them
+     - 410 and 410
+   * - cycles with S2M DRS held off
+     - 2,638
+   * - cycles with S2M NDR held off
+     - 0
+   * - pending entries in use per slice, mean
+     - 6.75 of 36
+   * - merge lines in use per slice, mean
+     - 0.05 of 32
+   * - cycles in which the steer's request, or a DRS that holds the token,
+       waits for a credit or a beat slot
+     - 0
+
+The early windows run faster because token visits then carry several lines.
+In the first 250 cycles no DRS returns and the steer keeps the token, so the
+reads go out in a burst and come back from the device as a burst of DRS 250
+cycles later. The bunching dies out slowly over these round trips through the
+device. In the second window 19 of the 89 visits to the steer carried more
+than one write. The settled pattern also depends on what ran before. Started
+on its own right after reset, the same load stayed at 14.0 to 14.4 bytes per
+cycle from cycle 7,168 to cycle 40,960, with about one visit to the steer in
+seven carrying more than one write.
 
 Requests in chosen entries
 --------------------------

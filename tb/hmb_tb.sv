@@ -2088,55 +2088,92 @@ module hmb_tb;
   endtask
 
   // Reads and writes alternate one to one, each kind streaming over its own
-  // sequential lines, so that every slice takes both. The read base folds to
-  // slice 2 and the write base to slice 4, so a read and the write after it
-  // never share a slice. The figure has no bound, because the throughput
-  // limit covers streams of one kind only.
-  task automatic mixed_load();
-    int window_start;
-    int window_end;
+  // lines, against the 250-cycle device with every ready high. With a slice
+  // given, both streams keep to the lines of that slice. The rate takes about
+  // 11,000 cycles to settle, so the load prints every 1,024-cycle window and
+  // the figure counts from count_from to the end of the load.
+  function automatic logic [45:0] mixed_line(logic [45:0] base, int index, int slice);
+    if (slice < 0) begin
+      return base + 46'(index);
+    end
+    return line_in_slice(base + 46'(8 * index), slice);
+  endfunction
+
+  task automatic mixed_phase(string name, logic [45:0] read_base, logic [45:0] write_base,
+                             int slice, int load_cycles, int count_from, output real figure);
+    int load_start;
+    int load_end;
+    int window_count;
     int count_start;
     int count_end;
     int line;
     int stalls;
-    real figure;
     u_device.latency_min = 250;
     u_device.latency_max = 250;
-    window_start = cycle_now + 512;
-    window_end = window_start + 2048;
+    load_start = cycle_now;
+    load_end = load_start + load_cycles;
     line = 0;
     stalls = 0;
     fork
       begin
-        while (cycle_now < window_end) begin
+        while (cycle_now < load_end) begin
           while (u_fabric.waiting() >= 4) begin
             @(posedge core_clk);
           end
           if (line % 2 == 0) begin
-            void'(read_line(46'h0000_0040_0000 + 46'(line / 2), 0));
+            void'(read_line(mixed_line(read_base, line / 2, slice), 0));
           end else begin
-            void'(write_line(46'h0000_0080_0000 + 46'(line / 2), '1, 0));
+            void'(write_line(mixed_line(write_base, line / 2, slice), '1, 0));
           end
           line++;
         end
       end
       begin
-        wait_until_cycle(window_start);
-        count_start = u_fabric.read_responses + u_fabric.write_responses;
-        while (cycle_now < window_end) begin
-          @(posedge core_clk);
-          stalls += int'(fab_req_valid && !fab_req_ready);
+        for (int window = 0; window < load_cycles; window += 1024) begin
+          wait_until_cycle(load_start + window);
+          window_count = u_fabric.read_responses + u_fabric.write_responses;
+          if (window == count_from) begin
+            count_start = window_count;
+          end
+          while (cycle_now < load_start + window + 1024) begin
+            @(posedge core_clk);
+            if (window >= count_from) begin
+              stalls += int'(fab_req_valid && !fab_req_ready);
+            end
+          end
+          window_count = u_fabric.read_responses + u_fabric.write_responses - window_count;
+          $display("%s: cycles %0d to %0d, %.2f bytes per cycle", name, window, window + 1024,
+                   64.0 * real'(window_count) / 1024.0);
         end
         count_end = u_fabric.read_responses + u_fabric.write_responses;
       end
     join
-    figure = 64.0 * real'(count_end - count_start) / 2048.0;
-    $display("mixed load: fab_req held off in %0d of 2048 cycles", stalls);
-    $display("FIGURE mixed_bytes_per_cycle %.2f", figure);
+    figure = 64.0 * real'(count_end - count_start) / real'(load_cycles - count_from);
+    $display("%s: %.2f bytes per cycle over cycles %0d to %0d of the load, fab_req held off in %0d of them",
+             name, figure, count_from, load_cycles, stalls);
     if (count_end == count_start) begin
-      bench_error("no request completed in the window of the mixed load");
+      bench_error($sformatf("no request completed in the counted cycles of the %s", name));
     end
     drain(4000);
+  endtask
+
+  // The read base folds to slice 2 and the write base to slice 4, so a read
+  // and the write after it never share a slice and every slice takes both.
+  // The one-slice load then keeps both streams in slice 2, where the 36
+  // pending entries bound the rate. Neither figure has a bound, because the
+  // throughput limit covers streams of one kind only.
+  task automatic mixed_load();
+    real figure;
+    real slice_figure;
+    $display("mixed load: reads from line %h (slice %0d) and writes from line %h (slice %0d) alternating, sequential lines, 250-cycle device, every ready high",
+             46'h0000_0040_0000, slice_of(46'h0000_0040_0000),
+             46'h0000_0080_0000, slice_of(46'h0000_0080_0000));
+    mixed_phase("mixed load", 46'h0000_0040_0000, 46'h0000_0080_0000, -1, 16384, 12288, figure);
+    $display("FIGURE mixed_bytes_per_cycle %.2f", figure);
+
+    $display("one-slice load: reads and writes alternating over lines of slice 2 only, each kind on its own lines, 250-cycle device, every ready high");
+    mixed_phase("one-slice load", 46'h0000_0040_0000, 46'h0000_0080_0000, 2, 6144, 2048,
+                slice_figure);
   endtask
 
   // ======================================================================
@@ -2177,7 +2214,7 @@ module hmb_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 12000;
-      "random", "backpressure", "ring", "collide", "full": watchdog_cycles = 30000;
+      "random", "backpressure", "ring", "collide", "full", "latency": watchdog_cycles = 30000;
       "bad_tags": watchdog_cycles = 90000;
       default: watchdog_cycles = 15000;
     endcase
