@@ -49,7 +49,8 @@ Runs
        burst with ``ring_out`` stalled
    * - ``bad_tags``
      - responses of another generation, with wrong opcodes, for free or
-       out-of-range entries, duplicates, and the counters past saturation
+       out-of-range entries, duplicates, the counters past saturation, and
+       then stray responses for requests that are not at the device
    * - ``latency``
      - the two latency bounds to every slice, the BISnp decision cycle, DRS
        pairs into one slice, and then mixed loads of reads and writes over
@@ -189,6 +190,58 @@ than one write. The settled pattern also depends on what ran before. Started
 on its own right after reset, the same load stayed at 14.0 to 14.4 bytes per
 cycle from cycle 7,168 to cycle 40,960, with about one visit to the steer in
 seven carrying more than one write.
+
+Stray responses
+---------------
+
+The ``bad_tags`` run ends with six cases of stray responses. In the first
+five the device sends responses of the current generation for requests that
+are not at the device. They run at the end of ``bad_tags`` because of the
+twelve-run limit, and ``+test=stray`` runs them alone. Every stray response
+must be dropped and counted by the slice that its tag names, and every real
+request must still get its own answer.
+
+In the first case, slice 7 holds 35 reads that the device holds and one
+write at the device, and four more reads wait at ``fab_req`` for an entry.
+Once the write has left on M2S RwD, the device sends a DRS with the write's
+tag and, two cycles later, the write's own NDR. The DRS waits in the top for
+the beat token, which the write's data held last, so the NDR reaches the
+slice first and frees the entry, and the next read takes it. The bench checks that this read
+got the write's entry and that it returns its own data. The device model
+flags a MemRd or RwD whose tag is already at the device, which is what a
+read that took the stray DRS as its own leads to.
+
+In the second case, ``m2s_req_ready`` is held low and a read of an idle line
+of slice 7 is accepted, so its MemRd waits at the port. The device sends one
+DRS for each of the 36 entries of slice 7, the read's entry included. All
+are dropped, and the read returns the data of the DRS that follows its
+MemRd.
+
+The third case holds ``m2s_rwd_ready`` low instead. A write and then a read
+of one line of slice 5 are accepted, and the device sends an NDR Cmp for
+each entry of slice 5. All are dropped. The read's MemRd must not leave
+before the write's RwD, and the read returns the write's data.
+
+The last two cases send a second copy of the response that retired an
+entry, while the entry already holds the next request of the same kind and
+that request waits at a stalled M2S port. The slice is filled with held
+reads, and the read in entry 18 is answered, so the next request must take
+that entry (see Requests in chosen entries). For a read, the new read takes
+entry 18 with ``m2s_req_ready`` low and a copy of the old read's DRS
+follows. For a write, a write takes entry 18 and retires, then a second
+write takes it with ``m2s_rwd_ready`` low, a read of that line waits behind
+it, and a copy of the first write's NDR follows. The copy carries the same
+tag as the waiting request, and must be dropped like any other response
+for a request that has not left.
+
+The sixth case holds a write and a read of slice 6 at the device and sends
+an NDR and a DRS that name their entries with other generations. The top
+drops and counts both, and the write and the read must still retire by
+their own responses.
+
+The reference model counts every forged response as a drop of the top or
+of the slice that its tag names, and the run reads every register of every
+stop at the end.
 
 Requests in chosen entries
 --------------------------

@@ -2014,6 +2014,217 @@ module hmb_tb;
   endtask
 
   // ======================================================================
+  // responses for entries that have no request at the device
+
+  task automatic test_stray();
+    u_device.latency_min = 20;
+    u_device.latency_max = 20;
+    drs_for_write();
+    drs_before_memrd();
+    ndr_before_rwd();
+    duplicate_after_reuse(3, 0);
+    duplicate_after_reuse(2, 1);
+    other_generation_at_device();
+    for (int slice = 0; slice < 8; slice++) begin
+      model.slice_occupancy[slice] = 0;
+    end
+    ring_read_all(1);
+    ring_wait("the drop counters after the stray responses");
+  endtask
+
+  task automatic wait_accepted(int seq, string what);
+    int limit;
+    limit = cycle_now + 400;
+    while (!model.requests.exists(seq) && cycle_now < limit) begin
+      @(posedge core_clk);
+    end
+    if (!model.requests.exists(seq)) begin
+      bench_error($sformatf("%s was never accepted", what));
+      finish_run();
+    end
+  endtask
+
+  // Slice 7 is full with 35 held reads and a write, and more reads wait
+  // for an entry. The device sends a DRS with the write's tag two cycles
+  // ahead of the write's own NDR. The NDR frees the entry for the next
+  // read while the DRS may still be on its way behind the beat token, and
+  // that read must not take the DRS as its own.
+  task automatic drs_for_write();
+    logic [45:0] held[$];
+    int reads[$];
+    int waiting[$];
+    logic [45:0] addr;
+    int write;
+    logic [15:0] tag;
+    for (int index = 0; index < PENDING_ENTRIES - 1; index++) begin
+      held.push_back(fresh_line(7));
+      u_device.line_hold[held[index]] = 1;
+      reads.push_back(read_line(held[index], 0));
+    end
+    foreach (reads[index]) begin
+      wait_sent(reads[index], "held read in slice 7");
+    end
+    addr = fresh_line(7);
+    u_device.line_latency[addr] = 40;
+    write = write_line(addr, random_be(), 0);
+    wait_sent(write, "write that gets a DRS");
+    if (finishing) begin
+      return;
+    end
+    tag = model.requests[write].tag;
+    u_device.forge(1, tag, OP_MEM_DATA, rng.line(), model.requests[write].sent_cycle + 38);
+    for (int index = 0; index < 4; index++) begin
+      waiting.push_back(read_line(fresh_line(7), 0));
+    end
+    wait_sent(waiting[0], "read that takes the write's entry");
+    if (finishing) begin
+      return;
+    end
+    if (tag_entry(model.requests[waiting[0]].tag) != tag_entry(tag)) begin
+      bench_error($sformatf("read after the write's NDR took entry %0d, not the write's entry %0d",
+                            tag_entry(model.requests[waiting[0]].tag), tag_entry(tag)));
+    end
+    foreach (held[index]) begin
+      u_device.line_hold.delete(held[index]);
+    end
+    drain(2000);
+  endtask
+
+  // A read's MemRd waits at a stalled m2s_req while DRS of the current
+  // generation come for every entry of its slice, its own included.
+  task automatic drs_before_memrd();
+    int read;
+    u_device.req_ready_percent = 0;
+    read = read_line(fresh_line(7), 0);
+    wait_accepted(read, "read held at m2s_req");
+    wait_cycles(30);
+    if (!m2s_req_valid || request_sent(read)) begin
+      bench_error("the read's MemRd is not waiting at m2s_req");
+    end
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      u_device.forge(1, make_tag(model.generation, 7, entry), OP_MEM_DATA, rng.line(), 0);
+    end
+    wait_device_quiet(300);
+    wait_cycles(30);
+    u_device.req_ready_percent = 100;
+    wait_retired(read, "read whose MemRd waited");
+    drain(500);
+  endtask
+
+  // The same for NDRs, with a write's RwD waiting at a stalled m2s_rwd and
+  // a read of its line behind it, which must return the write's data.
+  task automatic ndr_before_rwd();
+    logic [45:0] addr;
+    int write;
+    int read;
+    u_device.rwd_ready_percent = 0;
+    addr = fresh_line(5);
+    write = write_line(addr, random_be(), 0);
+    read = read_line(addr, 0);
+    wait_accepted(read, "read behind a write held at m2s_rwd");
+    wait_cycles(40);
+    if (!m2s_rwd_valid || request_sent(write)) begin
+      bench_error("the write's RwD is not waiting at m2s_rwd");
+    end
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      u_device.forge(0, make_tag(model.generation, 5, entry), OP_CMP, '0, 0);
+    end
+    wait_device_quiet(300);
+    wait_cycles(30);
+    u_device.rwd_ready_percent = 100;
+    wait_retired(read, "read behind the write");
+    drain(500);
+  endtask
+
+  // A duplicate of the response that retired an entry's last request, sent
+  // while the entry holds a new request of the same kind that waits at a
+  // stalled M2S port. Held reads fill the rest of the slice, so the new
+  // request must take that entry. A write gets a read of its line behind
+  // it, which can only be allocated once the write has retired.
+  task automatic duplicate_after_reuse(int slice, bit write);
+    logic [45:0] entry_line[PENDING_ENTRIES];
+    int entry_read[PENDING_ENTRIES];
+    int entries[$];
+    logic [45:0] addr;
+    int entry;
+    int later;
+    entry = PENDING_ENTRIES / 2;
+    fill_with_held_reads(slice, entry_line, entry_read);
+    entries.push_back(entry);
+    free_entries(entries, entry_line, entry_read);
+    if (write) begin
+      later = write_line(fresh_line(slice), random_be(), 0);
+      wait_retired(later, "write before its entry is reused");
+    end
+
+    addr = fresh_line(slice);
+    if (write) begin
+      u_device.rwd_ready_percent = 0;
+      later = write_line(addr, random_be(), 0);
+      void'(read_line(addr, 0));
+      wait_completed(later, "write held at m2s_rwd");
+    end else begin
+      u_device.req_ready_percent = 0;
+      later = read_line(addr, 0);
+      wait_accepted(later, "read held at m2s_req");
+    end
+    wait_cycles(40);
+    if (write ? !m2s_rwd_valid : !m2s_req_valid) begin
+      bench_error($sformatf("the reused entry's %s is not waiting at the M2S port",
+                            write ? "RwD" : "MemRd"));
+    end
+    u_device.forge(!write, make_tag(model.generation, slice, entry), write ? OP_CMP : OP_MEM_DATA,
+                   write ? '0 : rng.line(), 0);
+    wait_device_quiet(100);
+    wait_cycles(30);
+    u_device.req_ready_percent = 100;
+    u_device.rwd_ready_percent = 100;
+    wait_retired(later, "request in the reused entry");
+    if (finishing) begin
+      return;
+    end
+    if (tag_entry(model.requests[later].tag) != entry) begin
+      bench_error($sformatf("request after entry %0d was freed took entry %0d", entry,
+                            tag_entry(model.requests[later].tag)));
+    end
+    for (int index = 0; index < PENDING_ENTRIES; index++) begin
+      u_device.line_hold.delete(entry_line[index]);
+    end
+    drain(1000);
+  endtask
+
+  // An NDR and a DRS of other generations whose slice and entry name a
+  // write and a read at the device. The top drops both, and must not take
+  // either as the answer of the request in that entry.
+  task automatic other_generation_at_device();
+    logic [45:0] write_addr;
+    logic [45:0] read_addr;
+    int write;
+    int read;
+    write_addr = fresh_line(6);
+    read_addr = fresh_line(6);
+    u_device.line_hold[write_addr] = 1;
+    u_device.line_hold[read_addr] = 1;
+    write = write_line(write_addr, random_be(), 0);
+    read = read_line(read_addr, 0);
+    wait_sent(write, "held write");
+    wait_sent(read, "held read");
+    if (finishing) begin
+      return;
+    end
+    u_device.forge(0, {model.generation + 7'd1, model.requests[write].tag[8:0]}, OP_CMP, '0, 0);
+    u_device.forge(1, {model.generation + 7'd5, model.requests[read].tag[8:0]}, OP_MEM_DATA,
+                   rng.line(), 0);
+    wait_device_quiet(100);
+    wait_cycles(20);
+    u_device.line_hold.delete(write_addr);
+    u_device.line_hold.delete(read_addr);
+    wait_retired(write, "write after an NDR of another generation");
+    wait_retired(read, "read after a DRS of another generation");
+    drain(500);
+  endtask
+
+  // ======================================================================
   // unloaded latency to the nearest and farthest slices, then a mixed load
 
   task automatic test_latency();
@@ -2215,7 +2426,7 @@ module hmb_tb;
     case (test_name)
       "workload": watchdog_cycles = 12000;
       "random", "backpressure", "ring", "collide", "full", "latency": watchdog_cycles = 30000;
-      "bad_tags": watchdog_cycles = 90000;
+      "bad_tags": watchdog_cycles = 100000;
       default: watchdog_cycles = 15000;
     endcase
     fork
@@ -2259,8 +2470,12 @@ module hmb_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring": test_ring();
-      "bad_tags": test_bad_tags();
+      "bad_tags": begin
+        test_bad_tags();
+        test_stray();
+      end
       "latency": test_latency();
+      "stray": test_stray();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     drain(4000);
