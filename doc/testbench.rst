@@ -40,8 +40,8 @@ Runs
        of reads, a merge into every entry of every slice, and a wrap of the
        read arbiter
    * - ``core_reset``
-     - a core reset alone in mid-traffic, ring accesses during it, and stale
-       responses after it
+     - a core reset alone in mid-traffic, ring accesses during it, stale
+       responses after it, and then core resets timed against ring reads
    * - ``ring_reset``
      - a ring reset alone in mid-traffic and mid-access
    * - ``ring``
@@ -242,6 +242,56 @@ their own responses.
 The reference model counts every forged response as a drop of the top or
 of the slice that its tag names, and the run reads every register of every
 stop at the end.
+
+Core resets under a ring read
+-----------------------------
+
+A ring stop reaches its core registers through a request and acknowledge
+handshake. The core side loads its answer on the edge that raises
+acknowledge, and the ring side takes it once acknowledge has passed its
+synchronizer. The answer must stay unchanged from the rise of acknowledge
+until the ring side has taken it or dropped request, or the ring side may
+sample it while it changes. A core reset of four cycles in that window is
+the case to check.
+
+The ``core_reset`` run ends with ring reads timed against such resets, and
+``+test=ring_core_reset`` runs them alone. The bench sends one read and
+pulls ``core_rst_n`` low for four cycles at an offset from the cycle in
+which the word entered the ring. A word takes about ten core cycles to pass
+a stop, so the stop of node n raises acknowledge about 10(n + 1) core cycles
+after the word entered, and the offsets cover the twelve cycles from there.
+The reads go to the top's ``GENERATION`` and to ``DROPPED_RESPONSES`` of
+slices 0, 3 and 7, which forged responses set to one to three before each
+read. Each read must return ``RING_IN_RESET``, or ``RING_OK`` with the
+register's value from before or after the reset. So must a read sent as the
+reset ends, and a third read must then return ``RING_OK``.
+
+A zero-delay simulation cannot show a sampled value that changes, and the
+ports show only answers that the specification allows, so the rule itself
+is checked by ``hmb_tb_answer_monitor``. It is bound into every
+``hmb_ring_stop``, and reports any change of ``answer_data`` or
+``answer_status`` seen on a core edge after acknowledge rose while request
+is still high. ``signoff`` does not accept a bench that reaches inside the
+design, so the monitor is left out of the bench's file list and is compiled
+in only for a direct run, for example:
+
+.. code-block:: text
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+     -Wno-style -j 4 --top-module hmb_tb -Irtl/common \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     rtl/models/fakeregfile_64x64.sv FILES tb/hmb_tb_answer_monitor.sv
+   obj_dir/Vhmb_tb +test=core_reset
+
+where FILES are the design files and then the bench files of
+``designs/hmb_top.json``, in their order. The kit's model of the sequential
+cells supplies the clock gate. In such a build the run also prints how many
+answer windows the stops had and how many of them a timed reset reached,
+and fails if none did. With a stop that keeps acknowledge and its answer
+through a core reset, the monitor reports nothing in any of the twelve
+runs, and 47 of the 48 timed resets fall inside the target stop's window.
+With a stop that drops acknowledge in reset and loads the answer again, it
+reports the change at the first reset that falls inside a window.
 
 Requests in chosen entries
 --------------------------

@@ -8,6 +8,11 @@ package hmb_ref_model;
   int cycle_now = 0;
   int error_count = 0;
 
+  // Answer windows of the ring stops, counted by the answer monitor in the
+  // builds that bind it
+  int answer_windows = 0;
+  int answer_windows_reset = 0;
+
   function automatic void bench_error(string text);
     error_count++;
     if (error_count <= 25) begin
@@ -184,6 +189,8 @@ package hmb_ref_model;
     logic [3:0] expected_node;
     logic [31:0] expected_data;
     logic [31:0] data_mask;
+    bit in_reset_allowed = 0;
+    logic [31:0] reset_data;
   endclass
 
   // the model

@@ -1742,6 +1742,85 @@ module hmb_tb;
   endtask
 
   // ======================================================================
+  // core resets while a ring stop's answer waits for the ring side
+
+  // A read enters the ring, and the core reset pin is held low for four
+  // cycles from the given number of core cycles later. The read returns
+  // RING_IN_RESET or RING_OK with the register's value from before or after
+  // the reset, and a read sent as the reset ends has the same choice. A
+  // third read must find the stop working again.
+  function automatic ring_word read_around_reset(int node, int addr);
+    ring_word word;
+    word = ring_access(0, node, addr, '0, 0);
+    word.in_reset_allowed = 1;
+    word.reset_data = word.expected_data;
+    return word;
+  endfunction
+
+  task automatic ring_read_across_reset(int node, int addr, int offset);
+    ring_word word;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int sent_before;
+    sent_before = u_ring.sent;
+    word = read_around_reset(node, addr);
+    while (u_ring.sent == sent_before) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(offset);
+    core_reset_begin();
+    wait_cycles(3);
+    core_reset_end();
+    void'(model.register_value(node, addr, value, mask));
+    word.reset_data = value;
+    void'(read_around_reset(node, addr));
+    ring_wait("a register read across a core reset");
+    ring_read(node, addr);
+    ring_wait("a register read after a core reset");
+  endtask
+
+  // A word takes two ring cycles, ten core cycles, to pass a stop, so the
+  // stop of node n raises acknowledge about 10 * (n + 1) core cycles after
+  // the word entered the ring. The offsets cover the twelve cycles from
+  // there, in which the answer waits for the ring side. The top's
+  // GENERATION changes with every reset, and the slices' DROPPED_RESPONSES
+  // are set to one to three beforehand.
+  task automatic test_ring_core_reset();
+    int nodes[4] = '{0, 1, 4, 8};
+    int first;
+    int trials;
+    trials = 0;
+    foreach (nodes[index]) begin
+      first = 10 * (nodes[index] + 1) - 1;
+      for (int offset = first; offset < first + 12; offset++) begin
+        if (nodes[index] == 0) begin
+          ring_read_across_reset(0, 2, offset);
+        end else begin
+          for (int count = 0; count <= offset % 3; count++) begin
+            u_device.forge(0, make_tag(model.generation, nodes[index] - 1,
+                                       PENDING_ENTRIES + count), OP_CMP, '0, 0);
+          end
+          wait_device_quiet(100);
+          wait_cycles(10);
+          ring_read_across_reset(nodes[index], 1, offset);
+        end
+        trials++;
+      end
+    end
+    $display("core resets timed against ring reads: %0d, reads answered in reset: %0d",
+             trials, u_ring.in_reset_answers);
+
+    // only where the answer monitor is bound
+    if (answer_windows > 0) begin
+      $display("ring stop answer windows: %0d, with a core reset inside: %0d", answer_windows,
+               answer_windows_reset);
+      if (answer_windows_reset == 0) begin
+        bench_error("no timed core reset reached a ring stop while its answer waited");
+      end
+    end
+  endtask
+
+  // ======================================================================
   // ring reset in mid-traffic and mid-access
 
   task automatic set_up_registers();
@@ -2427,6 +2506,7 @@ module hmb_tb;
       "workload": watchdog_cycles = 12000;
       "random", "backpressure", "ring", "collide", "full", "latency": watchdog_cycles = 30000;
       "bad_tags": watchdog_cycles = 100000;
+      "core_reset", "ring_core_reset": watchdog_cycles = 30000;
       default: watchdog_cycles = 15000;
     endcase
     fork
@@ -2467,7 +2547,10 @@ module hmb_tb;
       "bisnp": test_bisnp();
       "backpressure": test_backpressure();
       "full": test_full();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_ring_core_reset();
+      end
       "ring_reset": test_ring_reset();
       "ring": test_ring();
       "bad_tags": begin
@@ -2476,6 +2559,7 @@ module hmb_tb;
       end
       "latency": test_latency();
       "stray": test_stray();
+      "ring_core_reset": test_ring_core_reset();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     drain(4000);

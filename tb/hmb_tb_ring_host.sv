@@ -1,5 +1,6 @@
 // Register ring host that sends words and checks each one as it leaves the ring
 module hmb_tb_ring_host
+  import hmb_pkg::*;
   import hmb_ref_model::*;
 (
   input  logic          ring_clk,
@@ -37,6 +38,7 @@ module hmb_tb_ring_host
   // figures for the tests
   int sent = 0;
   int lost = 0;
+  int in_reset_answers = 0;
 
   function automatic void reseed(longint unsigned seed);
     rng = new(seed);
@@ -83,6 +85,15 @@ module hmb_tb_ring_host
       end else begin
         ring_word word;
         word = in_flight.pop_front();
+        // a read across a core reset may find the register before or after
+        // the reset, or the stop in reset
+        if (word.in_reset_allowed && ring_out_status == RING_IN_RESET) begin
+          word.expected_status = RING_IN_RESET;
+          word.data_mask = '0;
+          in_reset_answers++;
+        end else if (word.in_reset_allowed && ring_out_data == word.reset_data) begin
+          word.expected_data = word.reset_data;
+        end
         if (ring_out_write != word.write || ring_out_addr != word.addr) begin
           bench_error($sformatf("ring word out of order: left as %s %02h, sent as %s %02h",
                                 ring_out_write ? "write" : "read", ring_out_addr,
