@@ -630,9 +630,9 @@ come to the following:
   MemWrPtl with one NDR Cmp, in any order, each with the tag of its request.
 * ``s2m_ndr_ready``, ``s2m_drs_ready`` and ``s2m_bisnp_ready`` may fall,
   each on its own. A stalled DRS never holds up NDR or BISnp.
-* The bridge never sends BIConflict. A second BISnp to a line whose BIRsp is
-  still pending is a protocol error, which the bridge answers at once and
-  counts.
+* The bridge never sends BIConflict. A second BISnp to a line whose first
+  BISnp is still held for one of the line's requests is a protocol error,
+  which the bridge answers at once and counts.
 * The link layer shares the core reset with the bridge and drops its own
   transactions with it. Responses that the device still sends from before
   the reset carry an old generation and are dropped and counted.

@@ -84,7 +84,7 @@ Ports
    * - ``fab_rsp_error``
      - out
      - 1
-     - read data were poisoned by the device
+     - read data were poisoned by the device, zero for a write completion
    * - ``fab_rsp_data``
      - out
      - 512
@@ -235,7 +235,7 @@ before the read, or the device's value where there was none.
      - no merge; the later write waits for the earlier one and goes out after
        its NDR
    * - write that arrives while a merge into that line is still being written
-     - no merge; it waits as its own request behind the line
+     - the later write waits until that merge is written and then merges
    * - response that retires a request in the same cycle as a new request
        to the same line arrives
      - the new request is treated as the first of its line and is sent without
@@ -245,7 +245,8 @@ before the read, or the device's value where there was none.
    * - responses of different slices at ``fab_rsp``
      - order free; slices 0 to 3 and slices 4 to 7 are each served in round
        robin, and the port alternates between the two groups while both have
-       responses waiting
+       responses waiting, except that the first four responses after
+       ``fab_rsp_ready`` rises may come from one group
 
 BISnp
 -----
@@ -266,8 +267,14 @@ A response that is taken in the same cycle as the snoop is checked counts as
 already retired. Reads that are still waiting in the bridge behind other
 requests do not hold the BIRsp back.
 
-A second BISnp to a line that already has a BIRsp waiting is a protocol error of
-the device. It is answered at once, and counted (see Registers).
+Inside the bridge, a read counts as sent once its slice has issued it, which
+can be before its MemRd is transferred on ``m2s_req``, and as answered once its
+DRS has reached the slice. A DRS can wait for that behind ``fab_rsp_ready``, so
+a BIRsp can wait for the fabric to take responses.
+
+A second BISnp to a line whose first BISnp is still held for one of the line's
+requests is a protocol error of the device. It is answered at once, and counted
+(see Registers).
 
 The bridge does not implement the BIConflict handshake and never sends
 BIConflict on M2S RwD.
@@ -289,7 +296,14 @@ BISnp.
 A response that does not fit is dropped and counted, with its data: a tag with
 another generation (counted at the top), an entry index of 36 or more, an entry
 that has no request at the device, a DRS for a write, an NDR for a read, or an
-opcode not listed above.
+opcode not listed above. A request is at the device from the edge after the
+one that transferred it on ``m2s_req`` or ``m2s_rwd`` until the edge that
+transfers the response that fits it, and each response is judged against the
+requests at the device on the edge that transfers it. A dropped response is
+counted when it reaches the unit that drops it. Every drop except one for the
+generation is counted in the slice, and a DRS can wait for that behind
+``fab_rsp_ready``, so a register read soon after the transfer may not see it
+yet.
 
 Resets
 ------
@@ -304,12 +318,21 @@ link layer are on the same reset and drop their own transactions. The device
 beyond the link is not, so it may still answer requests from before the reset;
 those answers carry the old generation and are dropped and counted. The
 generation advances by one when a core reset ends while ``ring_rst_n`` is high,
-and is cleared while both resets are low at once. A core reset leaves the ring
-running. A ring access to any register while the core is in reset is answered at
-once with the status ``in reset``.
+and is cleared while both resets are low at once. The rule acts on the resets
+as synchronized inside, so where the two pins change less than three
+``ring_clk`` cycles apart, either result may occur. After a reset of both
+domains the device must be reset with the bridge, or owe it no response,
+because an answer to an earlier request would carry the current generation.
+
+A core reset leaves the ring running. A ring access to any register while the
+core is in reset is answered at once with the status ``in reset``. An access
+that reaches its stop within four ``ring_clk`` cycles of either edge of
+``core_rst_n`` may get either status, and one that the stop had already
+served before the reset keeps the answer it was given.
 
 A ring reset alone clears every ring stop, so ring words on their way are lost.
-Requests, snoops and the core registers are not touched.
+Requests, snoops and the core registers are not touched. Outside reset,
+``ring_clk`` may stop. Only the ring waits, and core traffic is not affected.
 
 While the logic behind a port is in reset, its ``ready`` is low and its
 ``valid`` outputs are low: ``fab_req_ready``, ``s2m_*_ready`` and all core
@@ -342,9 +365,9 @@ measures at least 63 bytes per cycle in each direction.
 Register ring
 -------------
 
-The ring carries one word per ``ring_clk`` cycle through the top's stop and then
-the stops of slices 0 to 7, and out at ``ring_out``. A word leaves the ring in
-the order in which it entered.
+A word passes through the top's stop and then the stops of slices 0 to 7, and
+out at ``ring_out``. Each stop holds one word and passes at most one every three
+``ring_clk`` cycles. A word leaves the ring in the order in which it entered.
 
 .. list-table:: Ring word
    :header-rows: 1
@@ -419,8 +442,8 @@ returns the register's value in ``data``; a write returns ``data`` as it came.
      - read
      - current generation
 
-A write to a read-only register has no effect and returns status 1. Every
-register is in the core clock domain. A core reset clears all of them except
+A write to a read-only register has no effect and returns status 1. Bits above
+a register's width read as 0. Every register is in the core clock domain. A core reset clears all of them except
 ``GENERATION``, which follows the rule in Resets.
 
 Scan
@@ -459,3 +482,14 @@ Changes after the freeze:
   grant register that selected all 630 bits of the RwD port (run record
   "Top GDS and first whole sign-off", section "Twelfth top, a trial
   through global routing").
+* The south band judges each S2M response against a table of the requests
+  at the device (section "Link partner"), and passes a response that fits
+  none on to its slice with an opcode that the slice drops and counts.
+  Reason: the bench run ``bad_tags`` failed, a DRS that named a write at the
+  device retired the read that took the write's entry after its NDR, and
+  responses to entries whose requests still waited at a stalled M2S port
+  retired them.
+* The ring stop keeps acknowledge and its answer through a core reset, and
+  acknowledge falls only after request has. Reason: ``make bench-monitor``
+  failed in ``core_reset``, a core reset soon after acknowledge rose changed
+  the answer while the ring side could still load it.

@@ -149,17 +149,17 @@ head retires, its successor is released. A tail that retires in the same cycle
 counts as absent, and the new request is then allocated as a head.
 
 A write merges into the chain tail of its line only if the tail is an unissued
-write that is not selected for issue or released in that cycle, and the
-merge-pending bit of the line is clear. Otherwise it is allocated as a new
-blocked tail. A merge sets that bit, which holds issue for the line until the
-beats and valid bits of the merging write are written.
+write that is not selected for issue or released in that cycle. Otherwise it is
+allocated as a new blocked tail. A merge sets the line's merge-pending bit,
+which holds issue for the line until the beats and valid bits of the merging
+write are written. The slice takes no write request while another write's
+beats are being written, and the bit clears on the edge that writes the second
+beat, so the bit only holds issue and never turns a write away.
 
 For example, W1 to line A waits behind read R0. W2 to line A arrives, finds W1
-as an unissued tail with the bit clear, and merges into W1's line. W3 to line A
-arrives one cycle later, while W2's beats are still being written. The bit is
-set, and W3 is allocated as a new entry behind W1. We keep W3 out because one
-bit cannot track two overlapping merges. The first merge to finish would clear
-it, and a drain could then start before W3's bytes were written.
+as an unissued tail, and merges into W1's line. W3 to line A arrives one cycle
+later, while W2's beats are still being written. It waits at the slice's
+request port until they are written, and then merges into W1's line as well.
 
 BISnp
 ~~~~~
@@ -212,8 +212,20 @@ The top keeps a seven-bit generation count in the core domain. It advances by
 one when a core reset ends while the ring reset is not asserted, and it is
 cleared while both resets are asserted. A response whose tag carries another
 generation is dropped at the top and counted. The slices do not see the
-generation. A response that reaches a slice but fits no entry in flight is
-dropped and counted there (see the Chixoy-HMB interface, section Link partner).
+generation.
+
+The south band also keeps one bit per link tag for each request at the device,
+with the request's kind: 288 entries of two bits. A bit is set on the edge after
+the M2S Req or RwD port transfers the request, and cleared when a response that
+fits it is judged. Each response is judged in the cycle after its transfer, and
+the port register keeps that verdict while the response waits for a credit or
+the beat token. A response that fits no request at the device, such as a DRS
+for a write or an answer to an entry whose request still waits at the M2S port,
+goes on to its slice with an opcode that the slice drops and counts (see the
+Chixoy-HMB interface, section Link partner). Judging at the slice alone was
+not enough. There an entry counts as issued as soon as the slice sends it, and
+an NDR, which never waits for the beat token, can retire a write and free its
+entry while a DRS with that write's tag still waits in the south band.
 
 Spine
 -----
@@ -836,6 +848,12 @@ of the level answers in the same cycle, combinationally, with ``reg_rdata`` and
 answer cross between the domains through ``hmb_sync``. While the core is in
 reset, the stop answers a request for its node at once with status ``in reset``
 and does not cross.
+
+A core reset does not end a handshake. The core side's acknowledge falls only
+after the ring side's request has fallen, and the answer is loaded only on the
+edge that raises acknowledge. An answer given just before a core reset
+therefore stays unchanged until the ring side has loaded it, which keeps the
+answer's bits out of the ring flops' setup and hold window.
 
 The stop of the top sits at mid-height, where the middle channel meets the
 spine, 110 um from the ring pins on the west edge in the placed top. From there
@@ -1617,7 +1635,7 @@ Cell estimates
    * - top
      - 32,000 (first 16,000)
      - 24,000
-     - 40,677, with 20,822 registers
+     - 49,421, with 22,843 registers
    * - die (eight slices and the top)
      - 216,000
      -
@@ -1654,23 +1672,24 @@ yet.
    * - unit
      - registers
    * - relay 1-2
-     - 7,663
+     - 7,781
    * - relay 3-4, with the second snoop register
-     - 7,724
+     - 7,840
    * - ``hmb_fab_ingress``, port and steer registers
      - 1,311
    * - ``hmb_fab_egress``, port and skid registers
-     - 1,058
+     - 1,598
    * - ``hmb_link_egress``, port and skid registers of M2S Req and RwD
-     - 1,385
-   * - ``hmb_link_ingress``, port and route registers
-     - 1,135
+     - 2,032
+   * - ``hmb_link_ingress``, port and route registers, and the 576 bits of
+       requests at the device
+     - 1,735
    * - ``hmb_bisnp``
      - 418
    * - ring stop, top registers and reset control
      - 128
    * - total
-     - 20,822
+     - 22,843
 
 Most of a relay's registers hold whole lines. Its slots for the four slices'
 M2S items and fabric responses take 4,640 (1,160 per slice), the line
@@ -1682,7 +1701,8 @@ The slice estimate fits the planned 25,000 cells. The top was first planned at
 32,000. The specification's size limit for the top is 1.5 times that, 48,000
 cells. The first synthesis gave 51,036 logic cells (run record "Top
 placement"). The top now loads its wide registers through clock gates instead
-of hold muxes and stores them inverted for the QN-only flops, and it
-synthesizes to 40,677 logic cells, although it has about 2,500 more registers
-than then. Its outline is not at risk, because the top has about 81,000 um² of
+of hold muxes and stores them inverted for the QN-only flops. The table of
+requests at the device in the south band, which judges S2M responses, added
+600 registers and about 2,500 logic cells, and the top now synthesizes to
+49,421 logic cells, over that limit. Its outline is not at risk, because the top has about 81,000 um² of
 area and the width of the spine is set by its tracks.

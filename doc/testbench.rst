@@ -272,22 +272,13 @@ is checked by ``hmb_tb_answer_monitor``. It is bound into every
 ``hmb_ring_stop``, and reports any change of ``answer_data`` or
 ``answer_status`` seen on a core edge after acknowledge rose while request
 is still high. ``signoff`` does not accept a bench that reaches inside the
-design, so the monitor is left out of the bench's file list and is compiled
-in only for a direct run, for example:
-
-.. code-block:: text
-
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-     -Wno-style -j 4 --top-module hmb_tb -Irtl/common \
-     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-     rtl/models/fakeregfile_64x64.sv FILES tb/hmb_tb_answer_monitor.sv
-   obj_dir/Vhmb_tb +test=core_reset
-
-where FILES are the design files and then the bench files of
-``designs/hmb_top.json``, in their order. The kit's model of the sequential
-cells supplies the clock gate. In such a build the run also prints how many
-answer windows the stops had and how many of them a timed reset reached,
-and fails if none did. With a stop that keeps acknowledge and its answer
+design, so the monitor is left out of the bench's file list. ``make
+bench-monitor``, which ``make ci`` runs, builds the bench with the monitor
+bound (Verilator, with the kit's model of the sequential cells for the clock
+gate) and runs ``core_reset``, ``ring`` and ``ring_reset``. A run fails on
+BENCH FAIL or on any change that the monitor reports. In this build
+``core_reset`` also prints how many answer windows the stops had and how
+many of them a timed reset reached, and fails if none did. With a stop that keeps acknowledge and its answer
 through a core reset, the monitor reports nothing in any of the twelve
 runs, and 47 of the 48 timed resets fall inside the target stop's window.
 With a stop that drops acknowledge in reset and loads the answer again, it

@@ -42,6 +42,9 @@ package hmb_pkg;
   localparam logic [2:0] OP_CMP = 3'b000;
   localparam logic [2:0] OP_MEM_DATA = 3'b000;
 
+  // opcode given by the top to a response that the slice must drop
+  localparam logic [2:0] OP_UNFIT = 3'b111;
+
   // M2S BIRsp opcodes
   localparam logic [3:0] OP_BIRSP_I = 4'b0000;
 

@@ -45,6 +45,11 @@ module hmb_ring_stop
   // have no reset so that each side still sees the other's level while it
   // is itself in reset.
   //
+  // A core reset does not end a handshake. Acknowledge falls only after
+  // request has, and the answer is loaded only on the edge that raises
+  // acknowledge, so a request acknowledged before the reset still gets the
+  // answer it was given, unchanged, while the ring side may still load it.
+  //
   // The core side serves a request only after it has seen request low since
   // its own reset. A request that was already up when the core came out of
   // reset belongs to an access from before it, and is acknowledged with
@@ -97,24 +102,24 @@ module hmb_ring_stop
   assign reg_addr = word_addr;
   assign reg_wdata = word_data;
 
+  logic answer_load;
+
+  assign answer_load = core_rst_n & request_seen & ~acknowledge;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      acknowledge <= 1'b0;
       armed <= 1'b0;
-    end else begin
-      if (!request_seen) begin
-        armed <= 1'b1;
-      end
-      if (request_seen && !acknowledge) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen && acknowledge) begin
-        acknowledge <= 1'b0;
-      end
+    end else if (!request_seen) begin
+      armed <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (request_seen && !acknowledge) begin
+    acknowledge <= request_seen & (acknowledge | core_rst_n);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (answer_load) begin
       answer_data <= reg_rdata;
       if (!armed) begin
         answer_status <= RING_IN_RESET;

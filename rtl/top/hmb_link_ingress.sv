@@ -3,8 +3,11 @@
 // NDR and DRS each have a port register and a route register on their own
 // path, so a DRS that waits for a response credit or the beat token never
 // holds up an NDR. A response with another generation is dropped and
-// reported. An NDR waits a cycle when a DRS goes to its slice, because both
-// use the slice's t2s_rsp port.
+// reported. Every other response is judged in the cycle after its transfer
+// against a table of the requests at the device, and one that fits no
+// request there goes on with OP_UNFIT for its slice to drop and count. An NDR
+// waits a cycle when a DRS goes to its slice, because both use the slice's
+// t2s_rsp port.
 module hmb_link_ingress
   import hmb_pkg::*;
 (
@@ -23,6 +26,13 @@ module hmb_link_ingress
   input  logic [LINK_TAG_BITS-1:0]   s2m_drs_tag,
   input  logic                       s2m_drs_poison,
   input  logic [LINE_BITS-1:0]       s2m_drs_data,
+
+  input  logic                       m2s_req_valid,
+  input  logic                       m2s_req_ready,
+  input  logic [LINK_TAG_BITS-1:0]   m2s_req_tag,
+  input  logic                       m2s_rwd_valid,
+  input  logic                       m2s_rwd_ready,
+  input  logic [LINK_TAG_BITS-1:0]   m2s_rwd_tag,
 
   input  logic [GENERATION_BITS-1:0] generation,
   input  logic [SLICES-1:0]          credit_return,
@@ -125,16 +135,153 @@ module hmb_link_ingress
   logic                  drs_route_go;
   logic                  drs_route_delay;
 
+  // Requests at the device, one read bit and one write bit per link tag, kept
+  // low-true as free bits to save the flops' output inverters. A bit goes low
+  // on the edge after the M2S port transferred the request, and high again
+  // when a response that fits it is judged. A response therefore fits only a
+  // request transferred on an earlier edge and not yet answered.
+  logic                                    req_sent;
+  logic [LINK_TAG_BITS-1:0]                req_sent_tag;
+  logic                                    rwd_sent;
+  logic [LINK_TAG_BITS-1:0]                rwd_sent_tag;
+  logic [SLICES-1:0][PENDING_ENTRIES-1:0]  read_free;
+  logic [SLICES-1:0][PENDING_ENTRIES-1:0]  write_free;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      req_sent <= 1'b0;
+      rwd_sent <= 1'b0;
+    end else begin
+      req_sent <= m2s_req_valid & m2s_req_ready;
+      rwd_sent <= m2s_rwd_valid & m2s_rwd_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    req_sent_tag <= m2s_req_tag;
+    rwd_sent_tag <= m2s_rwd_tag;
+  end
+
+  // The port register holds a response first judged in the cycle after it
+  // was loaded, and that verdict is kept while the response waits there.
+  logic                  ndr_port_fresh;
+  logic                  ndr_port_fit;
+  logic                  ndr_fit_now;
+  logic                  ndr_fit;
+  logic                  ndr_clears;
+  logic [SLICE_BITS-1:0] ndr_port_slice;
+  logic [ENTRY_BITS-1:0] ndr_port_entry;
+  logic                  drs_port_fresh;
+  logic                  drs_port_fit;
+  logic                  drs_fit_now;
+  logic                  drs_fit;
+  logic                  drs_clears;
+  logic [SLICE_BITS-1:0] drs_port_slice;
+  logic [ENTRY_BITS-1:0] drs_port_entry;
+
+  assign ndr_port_slice = ndr_port_tag[ENTRY_BITS +: SLICE_BITS];
+  assign ndr_port_entry = ndr_port_tag[ENTRY_BITS-1:0];
+  assign drs_port_slice = drs_port_tag[ENTRY_BITS +: SLICE_BITS];
+  assign drs_port_entry = drs_port_tag[ENTRY_BITS-1:0];
+
+  // tags decoded to one slice and one entry
+  logic [SLICES-1:0]          ndr_slice_hit;
+  logic [SLICES-1:0]          drs_slice_hit;
+  logic [SLICES-1:0]          req_slice_hit;
+  logic [SLICES-1:0]          rwd_slice_hit;
+  logic [PENDING_ENTRIES-1:0] ndr_entry_hit;
+  logic [PENDING_ENTRIES-1:0] drs_entry_hit;
+  logic [PENDING_ENTRIES-1:0] req_entry_hit;
+  logic [PENDING_ENTRIES-1:0] rwd_entry_hit;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ndr_slice_hit[slice] = ndr_port_slice == SLICE_BITS'(slice);
+      drs_slice_hit[slice] = drs_port_slice == SLICE_BITS'(slice);
+      req_slice_hit[slice] = req_sent & (req_sent_tag[ENTRY_BITS +: SLICE_BITS] == SLICE_BITS'(slice));
+      rwd_slice_hit[slice] = rwd_sent & (rwd_sent_tag[ENTRY_BITS +: SLICE_BITS] == SLICE_BITS'(slice));
+    end
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      ndr_entry_hit[entry] = ndr_port_entry == ENTRY_BITS'(entry);
+      drs_entry_hit[entry] = drs_port_entry == ENTRY_BITS'(entry);
+      req_entry_hit[entry] = req_sent_tag[ENTRY_BITS-1:0] == ENTRY_BITS'(entry);
+      rwd_entry_hit[entry] = rwd_sent_tag[ENTRY_BITS-1:0] == ENTRY_BITS'(entry);
+    end
+  end
+
+  // judging
+  always_comb begin
+    ndr_fit_now = 1'b0;
+    drs_fit_now = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+        ndr_fit_now = ndr_fit_now | (ndr_slice_hit[slice] & ndr_entry_hit[entry] & ~write_free[slice][entry]);
+        drs_fit_now = drs_fit_now | (drs_slice_hit[slice] & drs_entry_hit[entry] & ~read_free[slice][entry]);
+      end
+    end
+    ndr_fit_now = ndr_fit_now & (ndr_port_opcode == OP_CMP) & (ndr_port_tag[LINK_TAG_BITS-1 -: GENERATION_BITS] == generation);
+    drs_fit_now = drs_fit_now & (drs_port_opcode == OP_MEM_DATA) & (drs_port_tag[LINK_TAG_BITS-1 -: GENERATION_BITS] == generation);
+  end
+
+  assign ndr_fit = ndr_port_fresh ? ndr_fit_now : ndr_port_fit;
+  assign drs_fit = drs_port_fresh ? drs_fit_now : drs_port_fit;
+  assign ndr_clears = ndr_port_fresh & ndr_port_valid & ndr_fit_now;
+  assign drs_clears = drs_port_fresh & drs_port_valid & drs_fit_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      ndr_port_fresh <= 1'b0;
+      drs_port_fresh <= 1'b0;
+    end else begin
+      ndr_port_fresh <= s2m_ndr_ready;
+      drs_port_fresh <= s2m_drs_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    ndr_port_fit <= ndr_fit;
+    drs_port_fit <= drs_fit;
+  end
+
+  // A tag is sent again only after its slice has taken the response that
+  // fitted, so a set never meets a clear of the same bit. Reset frees all.
+  logic [SLICES-1:0]          ndr_clear_slice;
+  logic [SLICES-1:0]          drs_clear_slice;
+  logic [PENDING_ENTRIES-1:0] ndr_clear_entry;
+  logic [PENDING_ENTRIES-1:0] drs_clear_entry;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ndr_clear_slice[slice] = (ndr_clears & ndr_slice_hit[slice]) | ~reset_n;
+      drs_clear_slice[slice] = (drs_clears & drs_slice_hit[slice]) | ~reset_n;
+    end
+    for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+      ndr_clear_entry[entry] = ndr_entry_hit[entry] | ~reset_n;
+      drs_clear_entry[entry] = drs_entry_hit[entry] | ~reset_n;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int entry = 0; entry < PENDING_ENTRIES; entry++) begin
+        read_free[slice][entry] <= (read_free[slice][entry] & ~(req_slice_hit[slice] & req_entry_hit[entry]))
+          | (drs_clear_slice[slice] & drs_clear_entry[entry]);
+        write_free[slice][entry] <= (write_free[slice][entry] & ~(rwd_slice_hit[slice] & rwd_entry_hit[entry]))
+          | (ndr_clear_slice[slice] & ndr_clear_entry[entry]);
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (s2m_ndr_ready) begin
-      ndr_slice <= ndr_port_tag[ENTRY_BITS +: SLICE_BITS];
-      ndr_entry <= ndr_port_tag[ENTRY_BITS-1:0];
-      ndr_opcode <= ndr_port_opcode;
+      ndr_slice <= ndr_port_slice;
+      ndr_entry <= ndr_port_entry;
+      ndr_opcode <= ndr_fit ? ndr_port_opcode : OP_UNFIT;
     end
     if (s2m_drs_ready) begin
-      drs_slice <= drs_port_tag[ENTRY_BITS +: SLICE_BITS];
-      drs_entry <= drs_port_tag[ENTRY_BITS-1:0];
-      drs_opcode <= drs_port_opcode;
+      drs_slice <= drs_port_slice;
+      drs_entry <= drs_port_entry;
+      drs_opcode <= drs_fit ? drs_port_opcode : OP_UNFIT;
       drs_poison <= drs_port_poison;
     end
   end
