@@ -15,8 +15,7 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # The router does not add a few nets to a routed level: on the seventh
 # build, with only the changed nets cleared, it stood at 670,834 violations
 # a third of the way through its first pass. So every signal and clock wire
-# is removed, the guides of the ECO's incremental global route stay, and
-# the router starts afresh on them, as in the route stage.
+# is removed and the router starts afresh, as in the route stage.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -25,6 +24,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $cleared nets removed"
+
+# A fresh global route gives every net its guides. The incremental one of
+# the ECO left the output net of a slew buffer inserted before it started
+# without guides on the tenth slice, and the detailed router then left that
+# net unrouted without a violation.
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
 # The router can stop on a pin without an access point (DRT-1231). The wires
 # of the nets it names are then removed, and it starts again, at most three
@@ -44,6 +50,15 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [[$iterm getNet] getWire]
     }
   }
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets without wires after the route ([join [lrange $unrouted 0 4] {, }])"
 }
 write_db $build/5_3_eco.odb
 
