@@ -33,7 +33,7 @@ SLICE_PLACE_KEY := $(call key,$(SLICE_SCAN_KEY),$(SLICE_OPEN) flow/common/place.
 SLICE_CTS_KEY := $(call key,$(SLICE_PLACE_KEY),$(SLICE_OPEN) flow/hmb_slice/clock.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_GROUTE_KEY := $(call key,$(SLICE_CTS_KEY),$(SLICE_OPEN) flow/common/global_route.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_DROUTE_KEY := $(call key,$(SLICE_GROUTE_KEY),$(SLICE_OPEN) flow/common/detail_route.tcl)
-SLICE_ECO_KEY := $(call key,$(SLICE_DROUTE_KEY),$(SLICE_OPEN) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
+SLICE_ECO_KEY := $(call key,$(SLICE_DROUTE_KEY),$(SLICE_OPEN) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/swaps.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_FINISH_KEY := $(call key,$(SLICE_ECO_KEY),$(SLICE_OPEN) flow/common/finish.tcl flow/common/reports.tcl flow/common/clock_report.tcl)
 SLICE_GDS_KEY := $(call key,$(SLICE_FINISH_KEY),/dev/null)
 SLICE_FINAL_VIEWS_KEY := $(call key,$(SLICE_FINISH_KEY),$(SLICE_OPEN) flow/common/final_views.tcl)
@@ -120,7 +120,7 @@ $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY): $(SLICE)/stamps/groute.$(SLICE_GROUT
 # one ECO round on extracted parasitics, and a new detailed route when it
 # added cells
 $(SLICE)/stamps/eco.$(SLICE_ECO_KEY): $(SLICE)/stamps/droute.$(SLICE_DROUTE_KEY)
-	rm -f $(SLICE)/stamps/eco.* $(SLICE)/5_3_eco_placed.odb $(SLICE)/5_3_eco.odb
+	rm -f $(SLICE)/stamps/eco.* $(SLICE)/5_3_eco_placed.odb $(SLICE)/5_3_eco_routed.odb $(SLICE)/5_3_eco.odb
 	$(SLICE_ENV) $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(SLICE)/logs/5_3_eco.log
 	if [ -f $(SLICE)/5_3_eco_placed.odb ]; then \
 	  $(SLICE_ENV) $(OPENROAD) flow/common/eco_route.tcl 2>&1 | tee $(SLICE)/logs/5_4_eco_route.log; \

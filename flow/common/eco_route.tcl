@@ -60,7 +60,7 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "eco: [llength $unrouted] nets without wires after the route ([join [lrange $unrouted 0 4] {, }])"
 }
-write_db $build/5_3_eco.odb
+write_db $build/5_3_eco_routed.odb
 
 # timing of the new route
 define_process_corner -ext_model_index 0 X
@@ -69,5 +69,33 @@ write_spef $build/5_3_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
+report_stage 5_3_eco_routed
+
+# The new route moves timing away from the ECO round's figures, which were
+# read on the first route: on the tenth slice setup went from the ECO's
+# margin to -47.5 ps. The ECO round's threshold swaps are therefore made
+# again on the new route's parasitics.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+source flow/common/swaps.tcl
+threshold_swaps eco_route
+
+# Extraction re-encodes the wires of the database it reads, so the swaps
+# are made on a fresh copy of the routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_3_eco_routed.odb
+set routed_block [[$routed getChip] getBlock]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $before [$inst getName]]} {
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+    incr swapped
+  }
+}
+puts "eco_route: $swapped cells swapped in the routed database"
+odb::write_db $routed $build/5_3_eco.odb
 report_stage 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_3_eco_electrical.txt
