@@ -310,14 +310,14 @@ relay_far_pins 90 [concat [get_pins -hierarchical */CLK] [get_pins u_slice_*/rin
 # meets the latest of them. Each pass adds no more than the estimate says is
 # missing, and later passes correct the estimate, so that no group passes
 # the latest.
+set summary_file $slice_views/hmb_slice_ss_clock.txt
+set summary [open $summary_file]
+set summary_text [read $summary]
+close $summary
 if {[info exists ::env(SLICE_CLOCK_LATENCY)]} {
   set slice_latency $::env(SLICE_CLOCK_LATENCY)
   puts "clock: slice latency $slice_latency ps, set for this run"
 } else {
-  set summary_file $slice_views/hmb_slice_ss_clock.txt
-  set summary [open $summary_file]
-  set summary_text [read $summary]
-  close $summary
   if {![regexp -line {^core_clk registers \d+ mean ([0-9.]+) } $summary_text -> slice_latency]} {
     error "clock: no core_clk mean arrival in $summary_file"
   }
