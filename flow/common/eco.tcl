@@ -27,13 +27,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The global router follows every change of a cell and crashes without its
+# state, so it is started here. It is ended only when cells were added:
+# ending it removes the wires of every net on a changed cell.
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+global_route -start_incremental
+
 # Slew misses over the limit itself get a buffer half-way between the
-# driver and the pin, ahead of the global router and the swaps below, since
-# a repair run once the router follows the swaps stopped on a swapped net
-# (RSZ-0074). On the seventh build the net into write-merge data macro 2's
-# mask pin wmask_in[24] routed to 287.5 ps, far over its global-route
-# estimate, and no swap of its driver mended it. A buffer takes the level
-# through a new detailed route below.
+# driver and the pin, ahead of the swaps below, since a repair run once the
+# router follows the swaps stopped on a swapped net (RSZ-0074). On the
+# seventh build the net into write-merge data macro 2's mask pin
+# wmask_in[24] routed to 287.5 ps, far over its global-route estimate, and
+# no swap of its driver mended it. A buffer takes the level through a new
+# detailed route below. The buffers go in after the global router has
+# started, so that it routes their nets: inserted ahead of it on the tenth
+# slice, one buffer's output net got no guides and no wires.
 sta::with_output_to_variable slew_report {
   report_check_types -max_slew -violators
 }
@@ -60,13 +69,6 @@ foreach line [split $slew_report "\n"] {
   dict set relayed $pin_name 1
   incr relays
 }
-
-# The global router follows every change of a cell and crashes without its
-# state, so it is started here. It is never ended: ending it would remove
-# the wires of every net on a changed cell.
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-global_route -start_incremental
 
 source flow/common/swaps.tcl
 threshold_swaps eco

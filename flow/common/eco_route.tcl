@@ -25,12 +25,10 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $cleared nets removed"
 
-# A fresh global route gives every net its guides. The incremental one of
-# the ECO left the output net of a slew buffer inserted before it started
-# without guides on the tenth slice, and the detailed router then left that
-# net unrouted without a violation.
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+# The router follows the guides of the ECO round's incremental global
+# route, kept in the database. A fresh global route here gave the eleventh
+# slice 30 pins over the slew limit (577.5 ps at worst, on a net of fanout
+# 2 that read 201.4 ps on the first route) and hold -19.1 ps at FF.
 
 # The router can stop on a pin without an access point (DRT-1231). The wires
 # of the nets it names are then removed, and it starts again, at most three
