@@ -39,6 +39,13 @@ set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $clock_hold_margin
 set_dont_use $delay_cells
+# Setup repair removes buffers and hold repair loads nets, after the slew
+# repair above. On the eleventh slice five nets left this stage at 227 to
+# 297 ps of estimated slew and routed at 267 to 308 ps, and the ECO's
+# buffers on them took the level through a second detailed route. Slew is
+# therefore repaired once more on the final netlist.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {40 40}
 global_route -end_incremental
