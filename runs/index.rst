@@ -425,3 +425,48 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 1 (router and sign-off); M4.W.3 only (sign-off, 391 windows)
      - not read
      - e896f04 on the thirteenth top's ECO route
+   * - `Slice, eleventh build, ECO route on a fresh global route <closure_builds_15.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (slack, clocks, electrical)
+     - +16.2 (flow)
+     - 0.0 (flow)
+     - -19.1 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 0 (router)
+     - 6,224.5 (sign-off)
+     - 4fb6154
+   * - `Slice, eleventh build, ECO route on the ECO's guides <closure_builds_15.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (clocks)
+     - +21.8 (flow)
+     - 0.0 (flow)
+     - +10.6 at FF (flow)
+     - 0 (5_1_grt)
+     - 0 (router)
+     - 6,277.3 (flow)
+     - 17f42ed
+   * - `Slice, eleventh build, slew repaired again at global route <closure_builds_15.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (clocks), no second route
+     - +17.5 (sign-off)
+     - 0.0 (flow)
+     - +10.6 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 0 (router)
+     - 6,227.7 (sign-off)
+     - the commit of its record
+   * - `Top, fifteenth build, clock-stage trial <closure_builds_15.rst>`__
+     - 4_1 on placed slice views with the clock pin capacitance set to 1 fF
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 54d5587
+   * - `Top, fifteenth build, to global route <closure_builds_15.rst>`__
+     - 5_1_grt on the first final views of the eleventh slice
+     - +6.8 (flow, 5_1_grt)
+     - 0.0 (flow)
+     - not read
+     - 0 (5_1_grt)
+     - not run
+     - 15,337.3 (flow)
+     - 54d5587
