@@ -70,6 +70,51 @@ foreach line [split $slew_report "\n"] {
   incr relays
 }
 
+# Flop clock pins far along a leaf wire of the clock tree get a relay: one
+# buffer for the far pins of each clock net, half-way between the net's
+# driver and their centre. On the eleventh slice one leaf buffer (BUFx8 SL,
+# 17.1 ps of output slew at TT) reached eight flop clock pins at 130.0 ps of
+# slew at TT in sign-off against the limit of 60 ps; the driver was
+# already SL, so no swap could mend it, and the pins were far under the
+# library's slew limit, so the loop above passed them by. The next worst
+# flop clock pin read 46.7 ps on that route. The limit here is the
+# sign-off's, in ps as the timer reports, taken at the worst corner loaded.
+# The macros' clock pins have limits of their own and are left as they are.
+set clock_slew_limit 60.0
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_relays 0
+dict for {net_name pins} $far_pins {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "eco: clock net $net_name has [llength $driver] drivers"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set location [list [ord::dbu_to_microns [expr {($sum_x / [llength $pins] + $driver_x) / 2}]] \
+    [ord::dbu_to_microns [expr {($sum_y / [llength $pins] + $driver_y) / 2}]]]
+  puts [format "eco: %d flop clock pins of %s over %.1f ps of slew (worst %.1f ps), relay at %s" [llength $pins] \
+    $net_name $clock_slew_limit [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] $location]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -location $location \
+    -buffer_name eco_clock_relay_$clock_relays -net_name eco_clock_relay_net_$clock_relays
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr clock_relays
+}
+puts "eco: $clock_relays clock relays"
+
 source flow/common/swaps.tcl
 threshold_swaps eco
 
