@@ -105,6 +105,7 @@ foreach iterm [$clock_net getITerms] {
   }
   set axis [expr {$span_x > $span_y ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
+  set kept [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
   set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
   set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
   foreach term {CLK ENA SE} {
@@ -124,6 +125,20 @@ foreach iterm [$clock_net getITerms] {
   }
   $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $copy setPlacementStatus PLACED
+  # The gate itself goes to the centre of the registers it keeps, before
+  # the gate trees below are built. The tree builder moves it there all the
+  # same: on the sixteenth build's placement u_link_ingress/u_drs_load_gate
+  # sat at the row 3 point (158.5, 248.7 um) and the tree builder took it to
+  # (180.3, 10.5 um), beside its registers at the south edge, after its
+  # gate buffer had been placed at the row point; its clock pin then read
+  # 208.4 ps of slew.
+  set sum_x 0
+  set sum_y 0
+  foreach sink $kept {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $gate setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
   puts [format "clock: %s split, %d registers over %.0f x %.0f um" [$gate getName] [llength $sinks] \
     [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y]]
 }
@@ -231,6 +246,74 @@ foreach inst [concat $root $branches $rows $leaves $taps $gate_taps] {
   $inst setPlacementStatus FIRM
 }
 
+# Clock gate trees
+# Each row's clock gate tap drives one buffer for each cluster of its clock
+# gates, at the cluster's centre, and that buffer drives the cluster's gates
+# over short wires. Up to four gates within 20 um share a buffer. On the
+# sixteenth build's placement the tree builder's trees for these nets
+# brought the gates' clock pins to 241.0 to 431.6 ps at the slow corner,
+# with a relay on 15 of them for over 90 ps of slew, although most of those
+# gates lay within 30 um of their row point. The gates' registers then set
+# the balance target (576.4 ps against the slices' 499.6 ps), and the
+# slices' registers came out over the insertion delay limit. With these
+# buffers the gates' clock pins read 259.5 to 321.0 ps on that placement,
+# none over 90 ps of slew, and the latest gate's registers 507.0 ps.
+set gate_cluster_span [expr {round(20.0 * $dbu)}]
+set gate_cluster_size 4
+set gate_buffer_master BUFx12f_ASAP7_75t_L
+set gate_buffers {}
+foreach gate_tap $gate_taps {
+  set tap_net [[$gate_tap findITerm Y] getNet]
+  set free {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend free [list $iterm $x $y]
+    }
+  }
+  set number 0
+  set buffer_loads {}
+  while {[llength $free] > 0} {
+    lassign [lindex $free 0] seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach entry $free {
+      lassign $entry iterm x y
+      if {[llength $cluster] < $gate_cluster_size && abs($x - $seed_x) <= $gate_cluster_span && abs($y - $seed_y) <= $gate_cluster_span} {
+        lappend cluster $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set free $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $cluster {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set name [$tap_net getName]_$number
+    set buffer [tree_buffer $name $gate_buffer_master [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+    tree_net $name $buffer [lmap entry $cluster {lindex $entry 0}]
+    puts [format "clock: %s at %.1f %.1f for %s" $name [ord::dbu_to_microns [expr {$sum_x / [llength $cluster]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $cluster]}]] [join [lmap entry $cluster {format "%s (%.1f %.1f)" \
+      [[[lindex $entry 0] getInst] getName] [ord::dbu_to_microns [lindex $entry 1]] [ord::dbu_to_microns [lindex $entry 2]]}] ", "]]
+    lappend buffer_loads [$buffer findITerm A]
+    lappend gate_buffers $buffer
+    incr number
+  }
+  foreach load $buffer_loads {
+    $load connect $tap_net
+  }
+  puts [format "clock: %s drives %d clock gate buffers" [$tap_net getName] $number]
+}
+detailed_placement
+foreach inst $gate_buffers {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "clock: %s placed at %.1f %.1f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Trees below the register taps, behind the clock gates and for ring_clk
 # With -clk_nets the tree builder leaves the H-tree alone. A net behind a
 # clock gate gets a tree only if it is listed. The names go as one plain
@@ -248,7 +331,7 @@ set tree_options {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx
   -sink_clustering_enable -dont_use_dummy_load}
 set tap_nets {}
 foreach net [$block getNets] {
-  if {[string match clock_tap_* [$net getName]] || [string match clock_gates_* [$net getName]]} {
+  if {[string match clock_tap_* [$net getName]]} {
     lappend tap_nets [$net getName]
   }
 }
