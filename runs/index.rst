@@ -470,3 +470,30 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not run
      - 15,337.3 (flow)
      - 54d5587
+   * - `Slice, twelfth build, clock relays in the ECO <closure_builds_16.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF PASS
+     - +22.4 (sign-off)
+     - 0.0 (flow)
+     - +12.0 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 0 (router)
+     - 6,228.0 (sign-off)
+     - b0278c9
+   * - `Top, sixteenth build, clock-stage trials <closure_builds_16.rst>`__
+     - 4_1 on copies of the placement, before and with the clock gate buffers
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - f00fe4a
+   * - `Top, sixteenth build, clock gate buffers, ECO, whole sign-off <closure_builds_16.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (a pending row left empty; open slack, electrical, routing, lvs, drc, size)
+     - -23.7 (sign-off)
+     - not read
+     - -10.2 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 18 (sign-off routing)
+     - 15,116.6 (sign-off)
+     - f00fe4a
