@@ -285,6 +285,7 @@ adds the two sign-off drops per rail):
    PASS slice utilization: 54.4% (cells 6280.8 um2, macros 1170.4 um2, core 13686.8 um2), target 54% +/- 1.0 points
    PASS channels: 6 between slice rows, 9.96 to 10.04 um, widest between u_slice_7 and u_slice_5, limit 12 um
    PASS ir sum: worst 1.74%, VDD 1.74% (top 1.15 + slice 0.60), VSS 1.66% (top 1.21 + slice 0.45), limit 2.5% per rail
+   PASS xcheck: 0 unknown control outputs in 400 cycles after reset (limit 0), 48 fabric responses, 32 MemRd, 16 RwD, 2 BIRsp, 2 ring words
 
 Against the thirteenth top: insertion delay 571.1 to 559.8 ps at SS,
 ``core_clk`` skew 144.4 to 128.9 ps at SS and 103.8 to 79.0 ps at FF,
