@@ -246,8 +246,16 @@ pending row:
    fail shorts: 3 shorts: u_link_egress/net55917 to u_link_egress/net55928 on M2, u_relay_rows_1_2/_09110_ to u_relay_rows_1_2/net72869 on M2, u_link_egress/net55918 to u_link_egress/net55928 on M3
    fail cells: 49421 cells (at most 48000), buffers and ties aside; 32000 planned
 
-The slew pins are the inputs of the ``ring_out`` output buffers (output57706
-drives ``ring_out_addr[7]``), as on the thirteenth top. The routing check
+The setup miss is the input ``m2s_rwd_ready``, whose 450 ps of input delay
+count from the clock's arrival at a port register (490.4 ps, at
+``u_bisnp/held_south[0]`` in this report), into the enable of a clock gate
+whose clock pin the gate buffer and two delay cells reach at about 278 ps
+after the edge. With the gate buffers the
+gates' clock pins come earlier than the tree builder's trees and relays
+brought them, and a gate enable from a port keeps less time; this was
+read from the report, and no other build was timed for it. The slew pins are the
+inputs of the ``ring_out`` output buffers (output57706 drives
+``ring_out_addr[7]``), as on the thirteenth top. The routing check
 counts 18 router violations. Its figures: setup -23.7 ps, hold -10.2 ps,
 mean ``core_clk`` arrival 509.0 ps at SS, clock skew 101.4 ps, 2,092,204 um
 of wire, 15,116.6 um2 of cells, 417.9 mW. The port skew row was removed
