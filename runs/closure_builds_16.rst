@@ -260,7 +260,20 @@ counts 18 router violations. Its figures: setup -23.7 ps, hold -10.2 ps,
 mean ``core_clk`` arrival 509.0 ps at SS, clock skew 101.4 ps, 2,092,204 um
 of wire, 15,116.6 um2 of cells, 417.9 mW. The port skew row was removed
 from ``signoff/pending`` and the other top rows were given this build's
-figures; the run was not repeated with them.
+figures. The same whole run again, with that ``signoff/pending``, 48
+minutes:
+
+.. code-block:: text
+
+   OPEN  slack        27 of 30 items passed, 1013 s
+   OPEN  electrical   7 of 13 items passed, 1011 s
+   OPEN  lvs          6 of 7 items passed, 810 s
+   OPEN  routing      3 of 10 items passed, 2699 s
+   OPEN  drc          3 of 5 items passed, 2832 s
+   OPEN  size         1 of 2 items passed, 20 s
+   SIGNOFF OPEN hmb_top (not signed off): 23 passed; open: size, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures.
 
 Own checks on both levels
 -------------------------

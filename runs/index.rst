@@ -489,7 +489,7 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - not read
      - f00fe4a
    * - `Top, sixteenth build, clock gate buffers, ECO, whole sign-off <closure_builds_16.rst>`__
-     - 6_final, GDS, whole sign-off: SIGNOFF FAIL (a pending row left empty; open slack, electrical, routing, lvs, drc, size)
+     - 6_final, GDS, whole sign-off: SIGNOFF OPEN (slack, electrical, routing, lvs, drc, size)
      - -23.7 (sign-off)
      - not read
      - -10.2 at FF (sign-off)
