@@ -128,24 +128,29 @@ module hmb_output_stage #(
     // Word registers, each loaded through a clock gate. Only the port
     // register's enable sees the pins. A skid register loads whenever a word
     // may arrive and it is the tail, and the queue state above says whether
-    // the word was kept, so no relay and no pin reaches its clock gate. All
-    // hold their word inverted, because the scan flops have only a QN output.
+    // the word was kept, so no relay and no pin reaches its clock gate. The
+    // scan flops have only a QN output, so the skid registers hold their word
+    // as it comes and the port register holds it inverted: the port
+    // register's input then takes the skid registers' QN directly, and its
+    // own QN drives the pins.
     logic                  out_clk;
     logic [WIDTH-1:0]      incoming;
     logic [WIDTH-1:0]      out_word_n;
-    logic [1:0][WIDTH-1:0] skid_word_n;
+    logic [1:0][WIDTH-1:0] skid_word;
 
     // The word select reaches every bit of the word. It takes one copy of
     // its register per 64 bits, so that each copy drives a short net: a
     // single register for the RwD port's 630 bits missed setup by 27.0 ps at
     // the slow corner in sign-off behind its buffer tree (eleventh top
-    // build). The grant register and each copy have a block of their own
-    // with the keep attribute, because Yosys merges equal registers
-    // otherwise.
+    // build). Each copy is a pair of registers, one for each source, so that
+    // each bit of the word is one AND-OR of the two sources. The grant
+    // register and each copy have a block of their own with the keep
+    // attribute, because Yosys merges equal registers otherwise.
     localparam int GROUP_BITS = 64;
     localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
     logic [GROUPS-1:0] far_select;
+    logic [GROUPS-1:0] near_select;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -161,15 +166,17 @@ module hmb_output_stage #(
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           far_select[group] <= 1'b0;
+          near_select[group] <= 1'b1;
         end else begin
           far_select[group] <= far_ready;
+          near_select[group] <= ~far_ready;
         end
       end
     end
 
     for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_incoming
       assign incoming[bit_index] = (far_select[bit_index / GROUP_BITS] & far_data[bit_index]) |
-                                   (~far_select[bit_index / GROUP_BITS] & near_data[bit_index]);
+                                   (near_select[bit_index / GROUP_BITS] & near_data[bit_index]);
     end
 
     hmb_clock_gate u_out_gate (
@@ -179,13 +186,25 @@ module hmb_output_stage #(
       .gated_clk   (out_clk)
     );
 
+    // the port register's source: the arriving word when the queue is empty,
+    // else the queue's head
+    logic take_incoming;
+    logic take_first;
+    logic take_second;
+
+    assign take_incoming = skid_empty;
+    assign take_first = ~skid_empty & ~skid_head;
+    assign take_second = ~skid_empty & skid_head;
+
     always_ff @(posedge out_clk) begin
-      out_word_n <= skid_empty ? ~incoming : skid_word_n[skid_head];
+      out_word_n <= ({WIDTH{take_incoming}} & ~incoming)
+                  | ({WIDTH{take_first}} & ~skid_word[0])
+                  | ({WIDTH{take_second}} & ~skid_word[1]);
     end
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_skid
       logic             skid_clk;
-      logic [WIDTH-1:0] word_n;
+      logic [WIDTH-1:0] word;
 
       hmb_clock_gate u_skid_gate (
         .clk         (clk),
@@ -195,10 +214,10 @@ module hmb_output_stage #(
       );
 
       always_ff @(posedge skid_clk) begin
-        word_n <= ~incoming;
+        word <= incoming;
       end
 
-      assign skid_word_n[entry] = word_n;
+      assign skid_word[entry] = word;
     end
 
     assign out_data = ~out_word_n;
