@@ -1635,7 +1635,7 @@ Cell estimates
    * - top
      - 32,000 (first 16,000)
      - 24,000
-     - 49,421, with 22,843 registers
+     - 44,877, with 22,862 registers
    * - die (eight slices and the top)
      - 216,000
      -
@@ -1678,9 +1678,9 @@ yet.
    * - ``hmb_fab_ingress``, port and steer registers
      - 1,311
    * - ``hmb_fab_egress``, port and skid registers
-     - 1,598
+     - 1,607
    * - ``hmb_link_egress``, port and skid registers of M2S Req and RwD
-     - 2,032
+     - 2,042
    * - ``hmb_link_ingress``, port and route registers, and the 576 bits of
        requests at the device
      - 1,735
@@ -1689,7 +1689,7 @@ yet.
    * - ring stop, top registers and reset control
      - 128
    * - total
-     - 22,843
+     - 22,862
 
 Most of a relay's registers hold whole lines. Its slots for the four slices'
 M2S items and fabric responses take 4,640 (1,160 per slice), the line
@@ -1702,7 +1702,10 @@ The slice estimate fits the planned 25,000 cells. The top was first planned at
 cells. The first synthesis gave 51,036 logic cells (run record "Top
 placement"). The top now loads its wide registers through clock gates instead
 of hold muxes and stores them inverted for the QN-only flops. The table of
-requests at the device in the south band, which judges S2M responses, added
-600 registers and about 2,500 logic cells, and the top now synthesizes to
-49,421 logic cells, over that limit. Its outline is not at risk, because the top has about 81,000 um² of
+requests at the device in the south band, which judges S2M responses, takes
+600 registers and about 2,500 logic cells. The RwD and fabric response port
+stages select each bit of their word with one AND-OR of two source
+registers and feed the port register from the skid registers' QN, which
+takes them from 12,084 to 7,570 logic cells, and the top synthesizes to
+44,877 logic cells, within that limit. Its outline is not at risk, because the top has about 81,000 um² of
 area and the width of the spine is set by its tracks.

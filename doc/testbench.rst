@@ -338,7 +338,7 @@ so no bench can catch them. The numbers are those of the default draw.
      - The header sets ``busy``, and the first beat of a DRS comes in the
        header's cycle or later (slice boundary rules in the plan), so the beat
        count of a line reaches two only while the line is busy.
-   * - top 10, ``hmb_top_regs``, bit 9 of the read data for an address
+   * - top 9, ``hmb_top_regs``, bit 9 of the read data for an address
        with no register
      - Only a read of an unknown top register returns this value, with status
        3. The interface specification leaves the data of such a read open.
