@@ -493,3 +493,10 @@ Changes after the freeze:
   acknowledge falls only after request has. Reason: ``make bench-monitor``
   failed in ``core_reset``, a core reset soon after acknowledge rose changed
   the answer while the ring side could still load it.
+* The output stage with late readies keeps each copy of its word select as
+  a pair of registers, one per source, holds the skid words as they come
+  and the port word inverted, and takes the port register's source from
+  three one-hot selects. Same behaviour on every cycle. Reason: the size
+  check of sign-off failed at the top, 49,421 logic cells against 48,000
+  on the synthesized top of the change before; the top now synthesizes to
+  44,877.
