@@ -497,3 +497,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 18 (sign-off routing)
      - 15,116.6 (sign-off)
      - f00fe4a
+   * - `Top, seventeenth build, port stages' selects, whole sign-off <closure_builds_17.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF OPEN (slack, electrical, routing, lvs, drc); size passes
+     - -43.8 (sign-off)
+     - -163.9 (sign-off)
+     - -7.2 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 1 (sign-off routing)
+     - 14,808.8 (sign-off)
+     - 50b27a4
