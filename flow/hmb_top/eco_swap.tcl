@@ -12,11 +12,7 @@ set block [ord::get_db_block]
 
 source flow/hmb_top/libs.tcl
 set ::clock_tree_built 1
-# the ECO's constraints, with hold timed across the clocks as in shift mode
-read_sdc $build/5_3_eco.sdc
-unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -24,6 +20,13 @@ write_spef $build/5_4_swap.spef
 foreach corner $corners {
   read_spef -corner $corner $build/5_4_swap.spef
 }
+
+# the ECO's constraints, with hold timed across the clocks as in shift
+# mode, read once the parasitics are in, so that the port delays count from
+# the register nearest the mean clock arrival with them (see eco.tcl)
+read_sdc $build/5_3_eco.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 proc swap_summary {stage} {
   global build
@@ -115,6 +118,95 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Slice port budgets at SS
+# The slices are signed off with their port delays counted from the mean
+# clock arrival at their registers. The top's part of an input is its
+# latest arrival at the slice pin less that mean; of an output, the mean
+# plus the period less the setup uncertainty and the latest required time
+# at the slice pin. The budgets (300 and 220 ps) lie far below what the
+# top gives, and the seventeenth build's worst parts were 716.6 ps on
+# inputs and 640.3 ps on outputs, against 698.5 and 614.4 ps on the
+# sixteenth. Here they are read with the clock derates at 1, as the flat
+# check does, and the mean as the arrival at the slice's clock pin plus the
+# slices' mean clock latency behind it, 212.7 ps at SS: the flat check's
+# figures less those of this reading on the seventeenth build, which agreed
+# within 1 ps in all eight positions. With the derates at 1 a clock pin's
+# latest arrival over the two corners is its arrival at SS. The R cells on
+# the worst path through each pin over the target take the L flavour, where
+# they keep 20 ps of hold slack at FF. The hold rounds above have been made
+# by then.
+set slice_mean_latency 212.7
+set budget_targets {input 680 output 600}
+proc budget_parts {} {
+  global slice_mean_latency
+  set_timing_derate -clock -early 1.0
+  set_timing_derate -clock -late 1.0
+  sta::find_requireds
+  set parts {}
+  foreach clock_pin [get_pins u_slice_*/core_clk] {
+    set slice [get_name [get_cells -of_objects $clock_pin]]
+    set mean [expr {[get_property $clock_pin arrival_max_rise] + $slice_mean_latency}]
+    foreach pin [get_pins -quiet "$slice/t2s_* $slice/s2t_*"] {
+      set direction [get_property $pin direction]
+      set part ""
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e6} {
+          continue
+        }
+        set value [expr {$direction eq "input" ? $arrival - $mean : $mean + 1000 - 30 - ($arrival + $slack)}]
+        if {$part eq "" || $value > $part} {
+          set part $value
+        }
+      }
+      if {$part ne ""} {
+        lappend parts [list $pin $direction $part]
+      }
+    }
+  }
+  set_timing_derate -clock -early 0.95
+  set_timing_derate -clock -late 1.05
+  return $parts
+}
+proc budget_worst {parts} {
+  set worst {input -1e9 output -1e9}
+  foreach entry $parts {
+    lassign $entry pin direction part
+    if {$part > [dict get $worst $direction]} {
+      dict set worst $direction $part
+    }
+  }
+  return [format "inputs %.1f ps, outputs %.1f ps" [dict get $worst input] [dict get $worst output]]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set parts [budget_parts]
+  set choices {}
+  set over 0
+  foreach entry $parts {
+    lassign $entry pin direction part
+    if {$part <= [dict get $budget_targets $direction]} {
+      continue
+    }
+    incr over
+    set through [expr {$direction eq "input" ? "-to" : "-through"}]
+    foreach path_end [find_timing_paths -path_delay max $through $pin -group_path_count 1 -endpoint_path_count 1] {
+      foreach cell [path_cells $path_end R] {
+        lassign $cell inst cell_pin stem
+        if {[get_property $cell_pin slack_min] >= 20} {
+          lappend choices [list $inst $stem]
+        }
+      }
+    }
+  }
+  set swapped [swap $choices L]
+  puts "eco swap: port budget round $round, [budget_worst $parts], $over pins over the targets, $swapped cells to L"
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco swap: port budgets after the swaps, [budget_worst [budget_parts]]"
 
 # Slew: the R driver of each net over nine tenths of the limit takes the L
 # flavour.
