@@ -506,3 +506,12 @@ clocks before the clock tree. Area is standard-cell area without macros.
      - 1 (sign-off routing)
      - 14,808.8 (sign-off)
      - 50b27a4
+   * - `Top, eighteenth build, ECO stage run again on the seventeenth top's first route, whole sign-off <closure_builds_18.rst>`__
+     - 6_final, GDS, whole sign-off: SIGNOFF FAIL on two stale pending rows, then OPEN (slack, electrical, drc) with --only; setup, routing and lvs pass
+     - +9.0 (sign-off)
+     - 0 (sign-off)
+     - -3.8 at FF (sign-off)
+     - 0 (5_1_grt)
+     - 0 (sign-off routing)
+     - 14,878.3 (sign-off)
+     - ab434d8

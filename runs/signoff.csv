@@ -22,16 +22,16 @@ hmb_top,bench_cycles,5688
 hmb_top,bench_mixed_bytes_per_cycle,12.8
 hmb_top,bench_read_bytes_per_cycle,64
 hmb_top,bench_write_bytes_per_cycle,63.78
-hmb_top,cell_area_um2,14808.8
+hmb_top,cell_area_um2,14878.3
 hmb_top,core_area_um2,192609
 hmb_top,die_area_um2,192818
 hmb_top,excepted_endpoints,292
 hmb_top,exceptions,14
-hmb_top,hold_slack_ns,-0.007184
+hmb_top,hold_slack_ns,-0.003775
 hmb_top,max_delays_ns,9
 hmb_top,period_ns,1
-hmb_top,power_mw,417.372
-hmb_top,setup_slack_ns,-0.043805
+hmb_top,power_mw,417.521
+hmb_top,setup_slack_ns,0.008979
 hmb_top,synth_cells,47324
 hmb_top,timed_endpoints,101527
-hmb_top,wire_length_um,2.08449e+06
+hmb_top,wire_length_um,2.08505e+06
