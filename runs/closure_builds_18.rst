@@ -1,5 +1,5 @@
 Eighteenth top: the ECO's own nets, its port reference and the budgets
-=====================================================================
+======================================================================
 
 The seventeenth top (RTL of commit 50b27a4) missed setup at SS by more than
 the sixteenth (-43.8 against -23.7 ps), its ``core_clk`` skew rose to
@@ -33,7 +33,7 @@ than what sign-off read on the new route.
 The ECO also read the constraints before the parasitics. The port delays
 count from the register nearest the mean clock arrival, and without
 parasitics that choice was ``u_relay_rows_1_2/line_word_n[106]``, whose
-arrival with them is 513.8 ps. Sign-off chose a register at 494.5 ps, so
+arrival on the finished layout is 513.8 ps. Sign-off chose a register at 494.5 ps, so
 the ECO timed the inputs 19.3 ps late and the outputs 19.3 ps early. The
 swap stage did the same.
 
